@@ -1,0 +1,363 @@
+Battambang-ME specification
+===========================
+
+Battambang-ME is the bi-prediction motion search engine of one encoder pipe.
+It takes one 8x8 luma block at most every 48 cycles, looks up its 32-bit hash
+in two reference hash tables, checks up to two exact matches per reference by
+SAD, refines the best pair jointly on a small grid of offsets, and returns the
+best vector pair with its cost exactly ``LATENCY`` = 60 cycles after the
+block's last beat. It is hardened as one flat ASAP7 macro, ``bme``, at
+1.125 GHz (0.889 ns), with eight SRAMs, and the chip stacks eight copies
+vertically.
+
+Ports, formats and registers are listed in the interface description, which
+also settles every case where two requests meet on one resource. This document
+explains how the block works and why it is sized as it is.
+
+Normal operation
+----------------
+
+Upstream first loads the two reference windows and their hash tables over the
+window-load buses, then sends blocks. Each block is nine beats on the block
+bus: a header with the hash, the co-located position and a 16-bit block
+position, then the eight rows. A block is accepted when its eighth row arrives
+at least 48 cycles after the last beat of the previous accepted block. Its
+result leaves on the east edge in cycle ``L + 60``, where cycle ``L`` carried
+the eighth row. Mode decision schedules against that fixed latency, so it never
+depends on the data or on loader traffic.
+
+Cycles are counted by the rising edge that ends them: an input driven during
+cycle ``n`` is sampled at edge ``n``, and a register loaded at edge ``n``
+drives its output during cycle ``n + 1``. Slot ``s`` of a block is edge
+``L + s``.
+
+Example: a block whose eighth row is sampled at edge 1000 reads its pairing
+rows at edges 1001 to 1016, its refinement rows at edges 1022 to 1031, and
+drives ``res_valid`` high during cycle 1060. The next block may end at edge
+1048 at the earliest, which gives 23.4 M blocks/s at 1.125 GHz.
+
+Search
+------
+
+Lookup
+~~~~~~
+
+The header's hash selects bucket ``hash[8:0]`` (bank ``hash[8]``, word
+``hash[7:0]``) in both references. A bucket holds two ways. A way matches when
+it is valid, its check equals ``hash[31:16]`` and its position lies in the
+window (x 0 to 120, y 0 to 56). Matching ways fill the reference's two
+candidate slots in way order, and the hit count (0, 1 or 2) is returned in the
+result. With no match, slot 0 holds the co-located position, so every
+reference always has a candidate. An empty slot 1 is not evaluated.
+
+Pairing
+~~~~~~~
+
+For each reference, each filled slot is scored by the plain SAD of the block
+against the 8x8 reference area at the candidate position::
+
+    sad = sum over r, c of | ref(x + c, y + r) - blk[r][c] |
+
+The best candidate is the one with the smaller SAD, with ties going to slot 0.
+Its SAD and slot number go into the result.
+
+Joint refinement
+~~~~~~~~~~~~~~~~
+
+The refinement array scores bi-predicted positions with the averaged
+prediction::
+
+    sad_bi = sum over r, c of | ((m + f + 1) >> 1) - blk[r][c] |
+
+where ``m`` is the moving reference and ``f`` the fixed one. With
+``N = SAD_COLUMNS`` and ``h = floor(N / 2)``, the horizontal offsets are
+``-h`` to ``N - 1 - h`` and the vertical offsets are -1, 0 and +1, so there are
+``3 N`` positions. Position index ``i = (dy + 1) * N + (dx + h)``.
+
+* Phase A moves reference 0 around its best pairing candidate ``(x0, y0)``
+  while reference 1 stays at its best candidate ``(x1, y1)``.
+* Phase B moves reference 1 around ``(x1, y1)`` while reference 0 stays at the
+  phase A winner ``(x0 + dxA, y0 + dyA)``.
+
+A position whose moving block would leave the window (x outside 0 to 120 or y
+outside 0 to 56) is never chosen. Offset (0, 0) is always inside, so each
+phase has a winner. In each phase the winner is the position of least cost;
+among equal costs the lowest index wins. Phase B's centre is phase A's winner,
+so the final cost is never above phase A's.
+
+Cost
+~~~~
+
+Vectors are relative to the co-located position: ``mv = position -
+(xc, yc)``, with x in -120 to 120 and y in -56 to 56. Each component is
+charged the length of its signed Exp-Golomb code::
+
+    k = 2 v - 1 if v > 0, else -2 v
+    len(v) = 2 floor(log2(k + 1)) + 1
+
+so ``len(0) = 1``, ``len(+-1) = 3``, ``len(+-2) = len(+-3) = 5`` and
+``len(+-120) = 15``. The cost of a position is::
+
+    cost = sad_bi + ((lambda * (len(mv0x) + len(mv0y) + len(mv1x) + len(mv1y))) >> 2)
+
+Lambda is the 8-bit value held in the core in cycle ``L`` (a write that lands
+at edge ``L`` is used from the next block on). The largest cost is
+16,320 + 3,825 = 20,145, which fits the 15-bit field.
+
+The result carries phase B's winning cost and ``sad_bi``, the two final
+vectors, both pairing SADs and slots, the hit counts, lambda and the offsets
+chosen in each phase. The field map is in the interface description.
+
+Pipeline and schedule
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - work
+     - slots
+   * - block input
+     - ``bme_block_in``
+     - frames beats, checks the interval, two block buffers (receiving and
+       working), the lookup results of the receiving block
+     - beats
+   * - hash table
+     - ``bme_hash_table``
+     - lookup at the header with priority, insert read-modify-write, clear
+     - header + 1 to 4
+   * - window
+     - ``bme_window``
+     - four pixel SRAMs, the read schedule, loader writes in free slots
+     - all
+   * - window loader
+     - ``bme_win_load``
+     - two-entry pixel queue, registered readies
+     - all
+   * - control
+     - ``bme_ctrl``
+     - slot counters of the blocks in flight, the fixed latency
+     - 0 to 60
+   * - pairing
+     - ``bme_pair``
+     - 16 row reads per reference, alignment, SAD, best candidate, capture of
+       both reference 1 candidates
+     - 1 to 21
+   * - refinement
+     - ``bme_refine``
+     - the ``N x 3 x 8`` lane array, phases A and B
+     - 22 to 56
+   * - cost
+     - ``bme_cost``
+     - vector cost, minimum with rank, result formatting
+     - per phase, 57 to 59
+   * - ring node
+     - ``bme_ring``
+     - packet stage, lambda shadow, request and acknowledge
+     - ring clock
+
+Every pixel SRAM is read at slots 1 to 16 (pairing) and 22 to 31 (refinement)
+of each block in flight, and at no other edge. Pairing read ``s`` (1 to 16)
+reads row ``i = (s - 1) mod 8`` of slot ``k = (s - 1) div 8`` in both
+references. Refinement read ``22 + j`` (``j`` = 0 to 9) reads row ``y0 - 1 +
+j`` of reference 0 starting at pixel ``x0 - h``, and row ``y1 - 1 + j`` of
+reference 1 starting at pixel ``x1 - h``, both taking ``N + 7`` pixels. Rows
+and pixels are taken modulo the window, which only matters for positions that
+are never chosen. Each read takes the even and odd SRAMs of the reference at
+once, which gives 32 pixels from a 16-pixel boundary; the aligners pick the 8
+(pairing) or ``N + 7`` (refinement) pixels needed.
+
+Phase A uses the reference 0 rows as they are read and keeps all ten of them
+for phase B's fixed side. In the same slots the reference 1 rows are read into
+a buffer, so phase B runs from registers. The span of reads is 31 slots, so
+the reads of two blocks 48 cycles apart never meet, and each SRAM has 22 free
+edges in every 48 for loader writes. At the full block rate the loader can
+write at least 20 pixel segments and complete 8 table inserts per interval;
+with no blocks in flight it writes one segment per cycle.
+
+The refinement lane computes ``|((m + f + 1) >> 1) - b|``. Each cycle one
+moving row of ``N + 7`` pixels enters, with the fixed and block rows ``r``,
+``r - 1`` and ``r - 2`` from three-deep delay lines, because moving row ``j``
+serves vertical offset -1 at block row ``j``, offset 0 at row ``j - 1`` and
+offset +1 at row ``j - 2``. The fixed rows fan out to every column, which is
+the widest net group of the design.
+
+The latency budget at the first synthesis is pairing done at slot 21, phase A
+at 39, phase B at 56 and the result register at 59. Spare cycles are kept in
+the path to ``LATENCY``, which is the same for every block.
+
+Size
+~~~~
+
+``SAD_COLUMNS`` sets the number of horizontal offsets (3 to 7). Throughput and
+the schedule do not change with it. The array has ``3 x N x 8`` lanes, 120 at
+``N = 5``. The value is chosen at the first synthesis so that the cell count
+comes nearest the estimate of about 50,000 cells, and the run that set it is
+recorded in the run records.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - contents
+   * - ``u_pix_r0_even``, ``u_pix_r0_odd``, ``u_pix_r1_even``,
+       ``u_pix_r1_odd``
+     - ``fakeram_256x128``
+     - even and odd 16-pixel segments of each reference window, 64 rows by 4
+       segments
+   * - ``u_hash_r0_b0``, ``u_hash_r0_b1``, ``u_hash_r1_b0``, ``u_hash_r1_b1``
+     - ``fakeram_256x64``
+     - two banks per reference, 256 two-way buckets each
+
+Segment ``s`` of row ``y`` is word ``4 y + s div 2`` of the even SRAM when
+``s`` is even and of the odd one otherwise. Every SRAM is instantiated through
+``bme_sram_256x128`` or ``bme_sram_256x64``, and its read data go straight
+into a register. The kit gives only a typical view (clock to output 218 ps,
+setup 50 ps), so sign-off derates the macros by 10% and every timing figure
+that rests on them is an estimate. The window contents are undefined until
+written. The tables are cleared by hardware after every core reset.
+
+Clocks and resets
+-----------------
+
+``clk`` (0.889 ns) runs the core. ``ring_clk`` (10 ns, port ``ring_clk_in``)
+runs the configuration ring node and is forwarded north on ``ring_clk_out``.
+The two are asynchronous.
+
+Lambda crosses from the ring to the core as held data. The node writes the
+shadow register and raises a request; the core synchronizes the request with
+two flops, copies the shadow when the synchronized request rises and returns
+it as the acknowledge; the node synchronizes the acknowledge with two flops
+and drops the request when it rises. The transfer is closed when both request
+and synchronized acknowledge are low. A write that arrives while a transfer is
+open goes to a pending register, where a newer write replaces it, and starts
+the next transfer when the open one closes. No write is lost, and the core
+always ends with the newest one. The shadow and pending registers have no
+reset and are stable while the core can sample them.
+
+The acknowledge is ANDed with the ``rst_n`` pin before the node's
+synchronizer. A node that has left its reset while the core clock has not yet
+run (ring mode at bring-up) would otherwise see the power-up value of the
+acknowledge flop and could close a transfer that the core never took.
+``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
+running, so that the acknowledge flop has been reset before the pin rises.
+
+Every register is a D flop with a synchronous reset or none, so that every
+register can be a scan flop. Each domain synchronizes its own reset pin with
+two flops; the pin is asynchronous. If ``rst_n`` is low in cycle ``c`` the
+core is in reset at edge ``c + 2`` and after, and if it is high again in
+cycle ``d`` the last reset edge is ``d + 1``. The ring domain behaves alike on
+its own edges.
+
+A core reset alone drops the blocks in flight and the partial block, empties
+the pixel queue and drops a table operation in progress, holds both readies
+low, holds ``res_valid`` low and ``res_data`` at zero, returns lambda to 16,
+and starts the clear of both tables when it ends. An open ring request is
+taken once the reset ends. A ring reset alone drops the packet in its stage,
+the pending write and the open request, and leaves the core's lambda alone;
+if the core had already seen the request it still copies the shadow. No port
+accepts a transfer while the logic behind it is in reset, because each ready
+is its register ANDed with the inverted synchronized reset.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - port budgets
+   * - ``func``
+     - ``clk`` 0.889 ns, ``ring_clk`` 10 ns
+     - ``scan_en`` 0
+     - core ports: input 360 ps, output 400 ps; ring ports 4 ns at the pins
+   * - ``ring``
+     - ``ring_clk`` 10 ns, ``clk`` stopped
+     - ``scan_en`` 0
+     - ring ports as in ``func``
+   * - ``shift``
+     - ``clk`` and ``ring_clk`` 10 ns
+     - ``scan_en`` 1, resets inactive
+     - every port 4 ns
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5%
+derates. The crossing is bounded by ``set_max_delay -ignore_clock_latency``
+with its hold check cut. The flow times one constraint file in which
+``scan_en`` and both resets are free, so that shift paths get hold repair;
+sign-off's modes fix them by case analysis.
+
+Full scan uses 16 chains: 15 balanced chains on ``clk`` and one on
+``ring_clk``, so that no chain mixes domains, and no chain ends on the first
+stage of a synchronizer. The scan ports are in the RTL, with ``scan_out`` tied
+low until the chains are stitched. Clock gates are instantiated through
+``bme_clock_gate`` (an ICGx1 with its test enable on ``scan_en``) on the block
+buffers, the pairing and refinement registers, the cost stage and the
+loader, since the array works about 30 cycles in every 48.
+
+Floorplan and power
+-------------------
+
+Data flow west to east. All inputs enter on the west edge, results leave on
+the east edge, and the ring enters south and leaves north at the same x. The
+outline is 2:1, width to height, sized at 54% utilization (standard cells and
+macros over the core) from the first synthesis.
+
+::
+
+   north  (ring out at x_r)
+   +------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----------------+------+
+   | in   | H0a |     | H1a | P0e |     | P0o | P1e |     | P1o | refinement      | cost |
+   | regs | H0b | hch | H1b |     | rc0 |     |     | rc1 |     | array           | res  |
+   +------+-----+-----+-----+-----+-----+-----+-----+-----+-----+-----------------+------+
+   south  (ring in at x_r, east of the macros)
+
+The macros stand in columns flush with the north core edge, with their pin
+edges facing a channel. The hash channel ``hch`` holds the lookup and insert
+logic; the read channels ``rc0`` and ``rc1`` hold each reference's aligners,
+pairing sums and capture buffers. The H0 column, P0e and P1e are mirrored (MY,
+pins east); the H1 column, P0o and P1o are in R0 (pins west). The band south
+of the macros carries the east-west buses. The clock enters mid-west and is
+built as a trunk east with a balanced tree; the SRAM clock pins hang on the
+register tree. Insertion delay is at most 350 ps and skew at most 80 ps.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 to M7 straps and
+the chip's M8 and M9 straps, with the block's supply pins on M9 so that the
+stack shares one grid. M5 straps cross every SRAM's M4 supply pins. Static IR
+drop is at most 2% per rail, with 3 mW for each 256x128 and 2 mW for each
+256x64 SRAM, fed at the chip's bumps (16 um pads on a 50 um pitch for each
+rail).
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+The macros cover 4 x (16.72 x 84) + 4 x (16.72 x 42) = 8,427 um2. With about
+9,000 um2 of standard cells the core is about 32,300 um2 at 54%, or about
+254 x 127 um, which leaves a band of about 43 um south of the 84 um macro
+columns.
+
+A core cycle is 889 ps. Setup uncertainty takes 27 ps and a 5% derate about
+40 ps of a full path, which leaves about 820 ps of clock-to-output, logic,
+wire and setup. An SRAM read takes 218 ps plus the 10% derate, 240 ps, which
+is why every read lands in a register before any logic.
+
+A block is 48 cycles apart at most, so 1,000 / (0.889 x 48) = 23.4 M blocks/s,
+against 23.33 M needed for three 4K60 streams (3 x 3840 x 2160 / 64 x 60).
+
+Verification
+------------
+
+The bit-exact reference is the Python model in the repository, which follows
+this document and the interface description cycle by cycle at the ports. A
+generator writes the stimulus and expected outputs of every bench run to
+tests/cases/, and the self-checking testbench plays them against the RTL and
+compares every output in every cycle. Each run prints ``FIGURE
+latency_cycles`` and fails if the latency differs within it; the sustained
+workload also prints ``FIGURE block_interval_cycles``, measured from its
+results.
