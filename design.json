@@ -20,25 +20,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ring_clk_in", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ring_clk_in",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bme_tb",
-    "files": ["tb/bme_tb.sv"],
+    "files": [
+      "tb/bme_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+case=workload"]
+    "plusargs": [
+      "+case=workload",
+      "+case=traffic",
+      "+case=ties",
+      "+case=edges",
+      "+case=table",
+      "+case=drops",
+      "+case=ring",
+      "+case=core_reset",
+      "+case=ring_reset",
+      "+case=long_reset",
+      "+case=cold_start",
+      "+case=window_race"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bme_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bme_flow.sdc"]},
-  "goal": {"figure": "blocks_per_us", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/bme_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "blocks_per_us",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,28 @@
+# Battambang-ME build and sign-off
+
+SIGNOFF_CONFIG := signoff/bme.toml
+THREADS ?= 8
+PYTHON ?= python3
+
+.PHONY: help cases model-test bench ci early signoff record views clean
+
+help:
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make model-test  quick tests of the reference model"
+	@echo "make bench       lock, design and bench checks on the RTL"
+	@echo "make ci          the CI checks (bench, mutants, flow to global placement, early sign-off)"
+	@echo "make place       synthesis, floorplan and placement"
+	@echo "make route       through detailed routing and GDS"
+	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order)"
+	@echo "make signoff     full rebuild and sign-off"
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+include flow/flow.mk

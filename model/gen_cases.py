@@ -1,0 +1,1006 @@
+#!/usr/bin/env python3
+"""Writes the stimulus and expected outputs of every bench run into tests/cases/."""
+
+import argparse
+import random
+import sys
+from collections import deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import bme_model as bme  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+RESET_RELEASE = 50
+RING_RESET_RELEASE = 3
+CORE_PERIOD = 889
+RING_PERIOD = 10000
+CORE_FIRST = 1000
+
+
+class Item:
+    def __init__(self, data, address, not_before):
+        self.data = data
+        self.address = address
+        self.not_before = not_before
+        self.taken = None
+
+
+class Source:
+    """A loader bus source: it holds valid and data until the beat is taken."""
+
+    def __init__(self):
+        self.waiting = deque()
+        self.current = None
+        self.refill = None
+        self.items = []
+
+    def push(self, data, address=0, not_before=0):
+        item = Item(data, address, not_before)
+        self.waiting.append(item)
+        self.items.append(item)
+        return item
+
+    def present(self, n):
+        if self.current is None:
+            if not self.waiting and self.refill:
+                self.refill(n)
+            if self.waiting and self.waiting[0].not_before <= n:
+                self.current = self.waiting.popleft()
+        return self.current
+
+    def taken(self, edge):
+        self.current.taken = edge
+        self.current = None
+
+
+def smooth_image(rng):
+    coarse = [[rng.randrange(256) for _ in range(17)] for _ in range(9)]
+    image = []
+    for y in range(bme.WINDOW_ROWS):
+        row = []
+        for x in range(bme.WINDOW_WIDTH):
+            cell_y, fine_y = divmod(y, 8)
+            cell_x, fine_x = divmod(x, 8)
+            top = coarse[cell_y][cell_x] * (8 - fine_x) + coarse[cell_y][cell_x + 1] * fine_x
+            bottom = coarse[cell_y + 1][cell_x] * (8 - fine_x) + coarse[cell_y + 1][cell_x + 1] * fine_x
+            value = (top * (8 - fine_y) + bottom * fine_y + 32) // 64 + rng.randint(-6, 6)
+            row.append(min(255, max(0, value)))
+        image.append(row)
+    return image
+
+
+class Stimulus:
+    def __init__(self, name, seed, columns, description):
+        self.name = name
+        self.seed = seed
+        self.columns = columns
+        self.half = columns // 2
+        self.description = description
+        self.random = random.Random(seed)
+        self.idle_random = random.Random(seed + 1000)
+        self.beats = {}
+        self.rst_n = {0: 0, RESET_RELEASE: 1}
+        self.clock_schedule = {0: 1}
+        self.rst_ring_n = {0: 0, RING_RESET_RELEASE: 1}
+        self.packets = {}
+        self.pix = Source()
+        self.hash = Source()
+        self.hooks = {}
+        self.image = [smooth_image(self.random), smooth_image(self.random)]
+        self.used_buckets = set()
+        self.steady = None
+        self.pins = bme.CorePins()
+        self.checks = []
+        self.outcomes = []
+        self.cycles = 0
+
+    # Schedules
+
+    @staticmethod
+    def level(schedule, n):
+        return schedule[max(key for key in schedule if key <= n)]
+
+    def clock(self, n):
+        return self.level(self.clock_schedule, n)
+
+    def at(self, cycle, action):
+        self.hooks.setdefault(cycle, []).append(action)
+
+    def core_inputs(self, n, outputs):
+        for action in self.hooks.pop(n, []):
+            action(n)
+        pins = bme.CorePins(**vars(self.pins))
+        pins.rst_n = self.level(self.rst_n, n)
+        beat = self.beats.get(n)
+        pins.blk_valid = int(beat is not None)
+        if beat is not None:
+            pins.blk_first, pins.blk_data = beat
+        item = self.pix.present(n)
+        pins.pix_valid = int(item is not None)
+        if item is not None:
+            pins.pix_addr, pins.pix_data = item.address, item.data
+        item = self.hash.present(n)
+        pins.hash_valid = int(item is not None)
+        if item is not None:
+            pins.hash_data = item.data
+        self.pins = pins
+        return pins
+
+    def core_taken(self, n, events):
+        if events["pix_taken"]:
+            self.pix.taken(n)
+        if events["hash_taken"]:
+            self.hash.taken(n)
+
+    def ring_inputs(self, m):
+        packet = self.packets.get(m)
+        if packet is None:
+            packet = (0, self.idle_random.randrange(1 << 12))
+        return bme.RingPins(self.level(self.rst_ring_n, m), *packet)
+
+    # Window and table
+
+    def write_segment(self, ref, row, segment, pixels=None, not_before=0):
+        if pixels is None:
+            pixels = self.image[ref][row][16 * segment:16 * segment + 16]
+        self.image[ref][row][16 * segment:16 * segment + 16] = list(pixels)
+        return self.pix.push(bme.segment_word(pixels), bme.window_address(ref, row, segment), not_before)
+
+    def fill_window(self, not_before=0):
+        for ref in range(2):
+            for row in range(bme.WINDOW_ROWS):
+                for segment in range(8):
+                    self.write_segment(ref, row, segment, not_before=not_before)
+
+    def insert(self, ref, bucket, check, x, y, not_before=0):
+        return self.hash.push(bme.insert_operation(ref, bucket, check, x, y), 0, not_before)
+
+    def clear(self, ref, not_before=0):
+        return self.hash.push(bme.clear_operation(ref), 0, not_before)
+
+    def fresh_bucket(self):
+        while True:
+            bucket = self.random.randrange(512)
+            if bucket not in self.used_buckets:
+                self.used_buckets.add(bucket)
+                return bucket
+
+    def block_hash(self, bucket, check):
+        return check << 16 | self.random.randrange(128) << 9 | bucket
+
+    def position(self):
+        return (self.random.randint(0, bme.MAX_X), self.random.randint(0, bme.MAX_Y))
+
+    def offset(self):
+        return (self.random.randint(-self.half, self.columns - 1 - self.half), self.random.randint(-1, 1))
+
+    # Blocks
+
+    def patch(self, ref, position):
+        x, y = position
+        return [self.image[ref][y + row][x:x + 8] for row in range(8)]
+
+    def compose(self, first, second, noise=3):
+        rows0 = self.patch(0, first)
+        rows1 = self.patch(1, second)
+        return [[min(255, max(0, ((a + b + 1) >> 1) + self.random.randint(-noise, noise)))
+                 for a, b in zip(row0, row1)] for row0, row1 in zip(rows0, rows1)]
+
+    def near(self, position):
+        dx, dy = self.offset()
+        x = min(bme.MAX_X, max(0, position[0] + dx))
+        y = min(bme.MAX_Y, max(0, position[1] + dy))
+        return (x, y)
+
+    def send_block(self, header, block_hash, colocated, pixels, position=None, gaps=None):
+        """Header at cycle header, then the eight rows, with idle cycles gaps[i] before row i."""
+        if position is None:
+            position = self.random.randrange(1 << 16)
+        gaps = gaps or [0] * 8
+        cycle = header
+        beats = [(1, bme.header_beat(block_hash, colocated[0], colocated[1], position))]
+        beats += [(0, bme.row_beat(row)) for row in pixels]
+        cycles = []
+        for index, beat in enumerate(beats):
+            if index:
+                cycle += 1 + gaps[index - 1]
+            if cycle in self.beats:
+                raise bme.ModelError(f"{self.name}: two beats at cycle {cycle}")
+            self.beats[cycle] = beat
+            cycles.append(cycle)
+        return cycles[-1]
+
+    def hit_block(self, last, hits0, hits1, gaps=None, colocated=None, insert_from=0):
+        """Insert matching entries from cycle insert_from on and send a block that ends at cycle last."""
+        bucket = self.fresh_bucket()
+        check = self.random.randrange(1 << 16)
+        if colocated is None:
+            colocated = self.position()
+        truth = []
+        for ref, hits in ((0, hits0), (1, hits1)):
+            places = [self.position() for _ in range(hits)]
+            for place in places:
+                self.insert(ref, bucket, check, *place, not_before=insert_from)
+            truth.append(self.near(self.random.choice(places) if places else colocated))
+        block_hash = self.block_hash(bucket, check)
+
+        def send(_):
+            pixels = self.compose(*truth)
+            self.send_block(last - 8 - sum(gaps or []), block_hash, colocated, pixels, gaps=gaps)
+        self.at(last - 12 - sum(gaps or []), send)
+        return bucket, check
+
+    def ring_write(self, ring_cycle, lam, hop=0):
+        self.packets[ring_cycle] = (1, bme.ring_word(hop, lam))
+
+    def expect(self, condition, text):
+        self.checks.append((condition, text))
+
+
+# Runs
+
+def case_workload(columns):
+    stimulus = Stimulus("workload", 11, columns,
+                        "Blocks every 48 cycles with both loader buses busy, hits in neither, one or both references.")
+    stimulus.fill_window()
+    stimulus.ring_write(8, 37)
+    categories = [(0, 0), (1, 0), (0, 1), (1, 1), (2, 1), (1, 2), (2, 2), (0, 2), (2, 0)]
+    first = 1250
+    count = 140
+    for index in range(count):
+        hits0, hits1 = categories[index % len(categories)]
+        stimulus.hit_block(first + 48 * index, hits0, hits1)
+    stimulus.steady = (first + bme.LATENCY, first + 48 * (count - 1) + bme.LATENCY)
+
+    def busy_pixels(n):
+        ref, row, segment = stimulus.random.randrange(2), stimulus.random.randrange(64), stimulus.random.randrange(8)
+        pixels = [min(255, max(0, pixel + stimulus.random.randint(-2, 2)))
+                  for pixel in stimulus.image[ref][row][16 * segment:16 * segment + 16]]
+        stimulus.write_segment(ref, row, segment, pixels)
+
+    def busy_table(n):
+        bucket = stimulus.random.randrange(512)
+        while bucket in stimulus.used_buckets:
+            bucket = stimulus.random.randrange(512)
+        stimulus.insert(stimulus.random.randrange(2), bucket, stimulus.random.randrange(1 << 16),
+                    stimulus.random.randrange(128), stimulus.random.randrange(64))
+
+    def start_busy(n):
+        stimulus.pix.refill = busy_pixels
+        stimulus.hash.refill = busy_table
+    stimulus.at(first - 400, start_busy)
+    stimulus.cycles = first + 48 * (count - 1) + bme.LATENCY + 20
+    return stimulus
+
+
+def case_traffic(columns):
+    stimulus = Stimulus("traffic", 22, columns,
+                        "Random blocks, gaps, intervals, inserts, clears, window writes and lambda writes.")
+    stimulus.fill_window()
+    last = 1200
+    ring_cycle = 20
+    stimulus.ring_write(6, stimulus.random.randrange(256))
+    while last < 8000:
+        hits0 = stimulus.random.choice((0, 1, 1, 2))
+        hits1 = stimulus.random.choice((0, 1, 1, 2))
+        gaps = [stimulus.random.choice((0, 0, 0, 1, 2, 5)) for _ in range(8)] if stimulus.random.random() < 0.4 else None
+        stimulus.hit_block(last, hits0, hits1, gaps=gaps, insert_from=last - 300)
+        if stimulus.random.random() < 0.1:
+            stimulus.clear(stimulus.random.randrange(2), not_before=last + 10)
+        for _ in range(stimulus.random.randrange(12)):
+            ref, row, segment = stimulus.random.randrange(2), stimulus.random.randrange(64), stimulus.random.randrange(8)
+            stimulus.write_segment(ref, row, segment, not_before=last - 40)
+        if stimulus.random.random() < 0.3:
+            lam = stimulus.random.choice((0, 1, 2, 5, 16, 100, 255, stimulus.random.randrange(256)))
+            stimulus.ring_write(ring_cycle, lam, hop=stimulus.random.choice((0, 0, 0, 1, 7)))
+        ring_cycle = max(ring_cycle + 3, (last + 60) * CORE_PERIOD // RING_PERIOD)
+        last += stimulus.random.choice((48, 48, 49, 50, 55, 64, 90, 150))
+    stimulus.cycles = last + bme.LATENCY + 40
+    return stimulus
+
+
+def case_ties(columns):
+    stimulus = Stimulus("ties", 33, columns,
+                        "Flat areas, lambda 0 and symmetric vectors, so that costs and pairing SADs tie.")
+    for ref in range(2):
+        for row in range(16, 48):
+            for x in range(32, 96):
+                stimulus.image[ref][row][x] = 90 + 10 * ref
+        for row in range(0, 12):
+            for x in range(0, 40):
+                stimulus.image[ref][row][x] = 200
+    stimulus.fill_window()
+    stimulus.ring_write(6, 0)
+    last = 1250
+    schedule = []
+    for index in range(40):
+        kind = index % 5
+        bucket = stimulus.fresh_bucket()
+        check = stimulus.random.randrange(1 << 16)
+        if kind == 0:
+            places = [(stimulus.random.randint(36, 80), stimulus.random.randint(18, 36))] * 2
+        elif kind == 1:
+            places = [(stimulus.random.randint(36, 80), stimulus.random.randint(18, 36)) for _ in range(2)]
+        elif kind == 2:
+            places = [(stimulus.random.randint(2, 28), stimulus.random.randint(1, 3))]
+        elif kind == 3:
+            places = []
+        else:
+            places = [(60, 30), (61, 30)]
+        for ref in range(2):
+            for place in places:
+                stimulus.insert(ref, bucket, check, *place)
+        colocated = (stimulus.random.randint(40, 80), stimulus.random.randint(20, 36)) if kind != 2 else (12, 2)
+        level = 95 if kind != 2 else 200
+        pixels = [[level + (row + column) % 2 * stimulus.random.randint(0, 1) for column in range(8)] for row in range(8)]
+        schedule.append((last, stimulus.block_hash(bucket, check), colocated, pixels))
+        last += 48 if index % 3 else 61
+        if index == 20:
+            stimulus.ring_write(last * CORE_PERIOD // RING_PERIOD, 4)
+        if index == 30:
+            stimulus.ring_write(last * CORE_PERIOD // RING_PERIOD, 255)
+    for end, block_hash, colocated, pixels in schedule:
+        stimulus.send_block(end - 8, block_hash, colocated, pixels)
+    stimulus.cycles = last + bme.LATENCY + 20
+    return stimulus
+
+
+def case_edges(columns):
+    stimulus = Stimulus("edges", 44, columns,
+                        "Positions at x 0 and 120, y 0 and 56, segment boundaries, clamped headers and extreme costs.")
+    for row in range(48, 64):
+        for x in range(0, 16):
+            stimulus.image[0][row][x] = 0
+            stimulus.image[1][row][x] = 0
+    stimulus.fill_window()
+    stimulus.ring_write(5, 255)
+    half = stimulus.half
+    right = bme.MAX_X - (columns - 1 - half)
+    xs = [0, 1, half, half + 1, right, right + 1, bme.MAX_X - 1, bme.MAX_X, 7, 8, 9, 15, 16, 17, 31, 32, 47, 48,
+          55, 56, 63, 64, 79, 80, 95, 96, 104, 111, 112, 113]
+    ys = [0, 1, 55, 56, 0, 56, 28]
+    last = 1250
+    for index, x in enumerate(xs):
+        y = ys[index % len(ys)]
+        other = (bme.MAX_X - x, bme.MAX_Y - y)
+        bucket = stimulus.fresh_bucket()
+        check = stimulus.random.randrange(1 << 16)
+        stimulus.insert(0, bucket, check, x, y)
+        stimulus.insert(1, bucket, check, *other)
+        if index % 3 == 0:
+            stimulus.insert(1, bucket, check, x, y)
+        colocated = [(x, y), (127, 63), other, (0, 0), (120, 56)][index % 5]
+        pixels = stimulus.compose(stimulus.near((x, y)), stimulus.near(other))
+        stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), colocated, pixels)
+        last += 48
+    # entries outside the window and foreign checks never match
+    bucket = stimulus.fresh_bucket()
+    check = 0x1234
+    stimulus.insert(0, bucket, check, 121, 10)
+    stimulus.insert(0, bucket, check, 10, 57)
+    stimulus.insert(1, bucket, check, 127, 63)
+    stimulus.insert(1, bucket, check ^ 1, 50, 20)
+    stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), (125, 60), stimulus.compose((120, 56), (120, 56)))
+    last += 48
+    stimulus.insert(0, bucket, check, 3, 50)
+    stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), (0, 0), stimulus.compose((3, 50), (120, 56)))
+    last += 48
+    # largest SADs and vectors at lambda 255
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0xBEEF, 0, 56)
+    stimulus.insert(1, bucket, 0xBEEF, 0, 56)
+    stimulus.send_block(last - 8, stimulus.block_hash(bucket, 0xBEEF), (120, 0), [[255] * 8 for _ in range(8)])
+    last += 48
+    stimulus.send_block(last - 8, stimulus.block_hash(stimulus.fresh_bucket(), 7), (0, 56), [[255] * 8 for _ in range(8)])
+    last += 48
+    stimulus.cycles = last + bme.LATENCY
+    return stimulus
+
+
+def case_table(columns):
+    stimulus = Stimulus("table", 55, columns,
+                        "Inserts to one bucket, inserts racing lookups on one bank, clears against lookups and inserts.")
+    stimulus.fill_window()
+    stimulus.ring_write(5, 20)
+
+    def block(header, block_hash, colocated=None):
+        pixels = stimulus.compose(stimulus.position(), stimulus.position(), noise=40)
+        return stimulus.send_block(header, block_hash, colocated or stimulus.position(), pixels)
+
+    def taken_at(item, edge):
+        stimulus.expect(lambda: item.taken == edge, f"table operation taken at edge {edge}, not {item.taken}")
+
+    # three inserts to one bucket: the oldest is lost
+    bucket = 0x1C8
+    stimulus.used_buckets.add(bucket)
+    for check, x, y in ((0x1111, 10, 10), (0x2222, 20, 20), (0x3333, 30, 30)):
+        stimulus.insert(0, bucket, check, x, y)
+    stimulus.insert(1, bucket, 0x2222, 40, 40)
+    stimulus.insert(1, bucket, 0x2222, 41, 41)
+    header = 1292
+    for check in (0x1111, 0x2222, 0x3333):
+        block(header, stimulus.block_hash(bucket, check))
+        header += 48
+
+    # an insert taken at edge a against a header at a + delay, same bank and then the other bank
+    for delay, bank_flip in ((0, 0), (1, 0), (2, 0), (3, 0), (4, 0), (1, 0x100), (2, 0x100)):
+        bucket = stimulus.fresh_bucket()
+        stimulus.used_buckets.add(bucket ^ 0x100)
+        check = stimulus.random.randrange(1 << 16)
+        stimulus.insert(1, bucket, check, 50, 20)
+        start = header + 20
+        taken_at(stimulus.insert(0, bucket, check, 60, 21, not_before=start), start)
+        block(start + delay, stimulus.block_hash(bucket ^ bank_flip, check))
+        block(start + 60, stimulus.block_hash(bucket ^ bank_flip, check))
+        header = start + 120
+
+    # headers on every edge hold an insert back; the last block completes
+    bucket = stimulus.fresh_bucket()
+    check = stimulus.random.randrange(1 << 16)
+    start = header + 20
+    taken_at(stimulus.insert(0, bucket, check, 80, 40, not_before=start), start)
+    for step in range(6):
+        stimulus.beats[start + step] = (1, bme.header_beat(stimulus.block_hash(bucket ^ (step + 1), step), 5, 5, step))
+    block(start + 6, stimulus.block_hash(bucket, check))
+    block(start + 70, stimulus.block_hash(bucket, check))
+    header = start + 130
+
+    # a clear of ref0 with lookups right behind it in low and high bucket words, and an insert queued behind
+    for bucket in (0x000, 0x1FF, 0x0FF, 0x100):
+        stimulus.used_buckets.add(bucket)
+        stimulus.insert(0, bucket, 0xABCD, 11, 12)
+        stimulus.insert(1, bucket, 0xABCD, 13, 14)
+    start = header + 60
+    taken_at(stimulus.clear(0, not_before=start), start)
+    stimulus.insert(0, 0x1FF, 0x5678, 100, 50, not_before=start)
+    block(start, stimulus.block_hash(0x000, 0xABCD))
+    for step in range(6):
+        stimulus.beats[start + 42 + step] = (1, bme.header_beat(stimulus.block_hash(0x1FF - step, 0xABCD), 9, 9, step))
+    block(start + 48, stimulus.block_hash(0x1FF, 0xABCD))
+    block(start + 100, stimulus.block_hash(0x0FF, 0xABCD))
+    block(start + 160, stimulus.block_hash(0x100, 0xABCD))
+    block(start + 220, stimulus.block_hash(0x1FF, 0xABCD))
+    block(start + 330, stimulus.block_hash(0x000, 0xABCD))
+    block(start + 380, stimulus.block_hash(0x1FF, 0xABCD))
+    block(start + 430, stimulus.block_hash(0x1FF, 0x5678))
+    header = start + 480
+
+    # a clear waits for an insert in progress; a header at the clear's edge still sees the table
+    bucket = stimulus.fresh_bucket()
+    late = stimulus.fresh_bucket()
+    stimulus.insert(1, late, 0x4242, 90, 45)
+    start = header + 20
+    taken_at(stimulus.insert(1, bucket, 0x4545, 92, 44, not_before=start), start)
+    taken_at(stimulus.clear(1, not_before=start + 1), start + 4)
+    taken_at(stimulus.insert(1, late, 0x4343, 91, 46, not_before=start + 1), start + 4 + 257)
+    block(start + 3, stimulus.block_hash(bucket, 0x4545))
+    block(start + 300, stimulus.block_hash(bucket, 0x4545))
+    block(start + 350, stimulus.block_hash(late, 0x4343))
+    block(start + 400, stimulus.block_hash(late, 0x4242))
+    stimulus.cycles = start + 400 + 8 + bme.LATENCY + 10
+    return stimulus
+
+
+def case_drops(columns):
+    stimulus = Stimulus("drops", 66, columns,
+                        "Short intervals, blocks cut short by a header, stray rows and idle gaps between beats.")
+    stimulus.fill_window()
+    stimulus.ring_write(5, 9)
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0x0F0F, 40, 30)
+    stimulus.insert(1, bucket, 0x0F0F, 44, 26)
+    block_hash = stimulus.block_hash(bucket, 0x0F0F)
+
+    def block(last, accepted, colocated=(40, 30), rows=8, gaps=None):
+        pixels = stimulus.compose(stimulus.near((40, 30)), stimulus.near((44, 26)))[:rows]
+        header = last - rows - sum(gaps or [])
+        end = stimulus.send_block(header, block_hash, colocated, pixels, gaps=gaps)
+        if rows == 8:
+            stimulus.outcomes.append((end, accepted))
+        return end
+
+    def stray(first, count):
+        for cycle in range(first, first + count):
+            stimulus.beats[cycle] = (0, bme.row_beat([stimulus.random.randrange(256) for _ in range(8)]))
+
+    # intervals: 40 dropped, 49 from the accepted block taken, 48 taken, 47 dropped
+    last = 1200
+    block(last, True)
+    block(last + 40, False)
+    last = block(last + 49, True)
+    last = block(last + 48, True)
+    block(last + 47, False)
+    last = block(last + 96, True)
+
+    # idle cycles between beats
+    last = block(last + 60, True, gaps=[3, 0, 2, 0, 1, 0, 4, 12])
+
+    # a header after five rows drops the open block
+    header = last + 40
+    stimulus.send_block(header, block_hash, (41, 30), stimulus.compose((40, 30), (44, 26))[:5])
+    last = block(header + 6 + 8, True, colocated=(42, 31))
+
+    # stray rows after a completed block and with no header at all
+    stray(last + 1, 3)
+    stray(last + 20, 8)
+    last = block(last + 60, True)
+
+    # a header in the slot of the eighth row, then a block with gaps
+    header = last + 40
+    stimulus.send_block(header, block_hash, (43, 30), stimulus.compose((40, 30), (44, 26))[:7])
+    last = block(header + 8 + 8 + 20, True, gaps=[0, 5, 0, 0, 6, 0, 0, 9])
+
+    # two headers back to back
+    header = last + 40
+    stimulus.beats[header] = (1, bme.header_beat(block_hash ^ 0x100, 2, 2, 0xFFFF))
+    last = block(header + 9, True, colocated=(44, 27))
+
+    # header bits and row data moving with blk_valid low
+    for cycle in range(last + 2, last + 30):
+        stimulus.at(cycle, lambda n: setattr(stimulus.pins, "blk_first", n % 2))
+        stimulus.at(cycle, lambda n: setattr(stimulus.pins, "blk_data", stimulus.random.randrange(1 << 64)))
+    last = block(last + 48, True)
+    block(last + 47, False)
+    block(last + 47 + 48, True)
+    last = block(last + 47 + 48 + 48, True)
+    stimulus.cycles = last + bme.LATENCY + 10
+    return stimulus
+
+
+def case_ring(columns):
+    stimulus = Stimulus("ring", 77, columns,
+                        "Ring packets at every hop count, back-to-back writes to one node and lambda changes between blocks.")
+    stimulus.fill_window()
+    for hop in range(16):
+        stimulus.packets[10 + 2 * hop] = (1, bme.ring_word(hop, 0x30 + hop))
+        stimulus.packets[11 + 2 * hop] = (0, bme.ring_word(hop, 0xC0 + hop))
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0x7777, 30, 20)
+    stimulus.insert(1, bucket, 0x7777, 33, 22)
+    block_hash = stimulus.block_hash(bucket, 0x7777)
+    last = 1250
+
+    def send(last):
+        stimulus.send_block(last - 8, block_hash, (20, 10), stimulus.compose(stimulus.near((30, 20)), stimulus.near((33, 22))))
+
+    # one write per block, then a burst into one node
+    for index in range(8):
+        send(last)
+        ring_cycle = (CORE_FIRST + (last + 10) * CORE_PERIOD) // RING_PERIOD
+        lam = stimulus.random.randrange(256)
+        stimulus.ring_write(ring_cycle, lam)
+        last += 48 + 48
+    for burst in range(3):
+        send(last)
+        ring_cycle = (CORE_FIRST + (last + 5) * CORE_PERIOD) // RING_PERIOD
+        for step in range(4):
+            stimulus.ring_write(ring_cycle + step * (burst + 1), stimulus.random.randrange(256))
+        stimulus.packets[ring_cycle + 1 + 4 * (burst + 1)] = (1, bme.ring_word(3, 0x55))
+        last += 48 * 3
+        send(last)
+        last += 48
+    # a write lands at every phase of the crossing relative to a block's last beat
+    for index in range(24):
+        send(last)
+        ring_cycle = (CORE_FIRST + (last - 30 + index) * CORE_PERIOD) // RING_PERIOD
+        stimulus.ring_write(ring_cycle, index * 10 + 3)
+        last += 48 + index % 3
+    stimulus.cycles = last + bme.LATENCY + 10
+    return stimulus
+
+
+def case_core_reset(columns):
+    stimulus = Stimulus("core_reset", 88, columns,
+                        "Core resets in mid-traffic with both loader buses valid, then a header in the first cycle after.")
+    stimulus.fill_window()
+    stimulus.ring_write(5, 70)
+    bucket = 0x0A5
+    stimulus.used_buckets.add(bucket)
+    stimulus.insert(0, bucket, 0x1357, 25, 25)
+    stimulus.insert(1, bucket, 0x1357, 26, 27)
+    block_hash = stimulus.block_hash(bucket, 0x1357)
+
+    def send(last, colocated=(24, 24)):
+        return stimulus.send_block(last - 8, block_hash, colocated,
+                               stimulus.compose(stimulus.near((25, 25)), stimulus.near((26, 27))))
+
+    last = 1250
+    send(last)
+    send(last + 48)
+    send(last + 96)
+    # reset while one block is in refinement, one in pairing and loader beats are queued
+    reset_at = last + 96 + 20
+    stimulus.rst_n[reset_at] = 0
+    stimulus.rst_n[reset_at + 6] = 1
+    for index in range(12):
+        stimulus.write_segment(index % 2, 25 + index // 2, 1 + index % 3, not_before=last + 96 + 3)
+    for index in range(3):
+        stimulus.insert(index % 2, stimulus.fresh_bucket(), 0x1111 * index, 5, 5, not_before=reset_at - 2)
+    first_free = reset_at + 6 + 2
+    stimulus.send_block(first_free, block_hash, (24, 24), stimulus.compose((25, 25), (26, 27)))
+    # after the clear: hits again and the lambda is 16
+    stimulus.insert(0, bucket, 0x1357, 25, 25, not_before=first_free)
+    stimulus.insert(1, bucket, 0x1357, 26, 27, not_before=first_free)
+    last = first_free + 8 + 300
+    send(last)
+    send(last + 48)
+    # a reset that ends just before a result is driven, and one in the slot of a result
+    last += 96
+    send(last)
+    stimulus.rst_n[last + 56] = 0
+    stimulus.rst_n[last + 61] = 1
+    last += 300
+    stimulus.insert(0, bucket, 0x1357, 25, 25, not_before=last - 250)
+    stimulus.insert(1, bucket, 0x1357, 26, 27, not_before=last - 250)
+    send(last)
+    stimulus.rst_n[last + 58] = 0
+    stimulus.rst_n[last + 62] = 1
+    last += 350
+    stimulus.insert(0, bucket, 0x1357, 25, 25, not_before=last - 250)
+    send(last)
+    # a short reset in the middle of a table insert and a window write burst
+    last += 48
+    for index in range(6):
+        stimulus.write_segment(1, 40 + index, 3, not_before=last - 4)
+    stimulus.insert(1, bucket, 0x2468, 70, 30, not_before=last + 2)
+    stimulus.rst_n[last + 3] = 0
+    stimulus.rst_n[last + 7] = 1
+    last += 330
+    send(last)
+    stimulus.cycles = last + bme.LATENCY + 10
+    return stimulus
+
+
+def case_ring_reset(columns):
+    stimulus = Stimulus("ring_reset", 99, columns,
+                        "Ring resets in mid transfer and with packets in the stage, and packets in the first cycle after.")
+    stimulus.fill_window()
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0x9999, 60, 30)
+    stimulus.insert(1, bucket, 0x9999, 64, 33)
+    block_hash = stimulus.block_hash(bucket, 0x9999)
+
+    def send(last):
+        stimulus.send_block(last - 8, block_hash, (60, 30), stimulus.compose(stimulus.near((60, 30)), stimulus.near((64, 33))))
+
+    # lambda 44 crosses, then a ring reset with packets in the stage: the core keeps 44
+    stimulus.ring_write(8, 44)
+    for ring_cycle in range(20, 26):
+        stimulus.packets[ring_cycle] = (1, bme.ring_word(ring_cycle % 4 + 1, ring_cycle))
+    stimulus.rst_ring_n[24] = 0
+    stimulus.rst_ring_n[27] = 1
+    stimulus.packets[29] = (1, bme.ring_word(2, 0xA1))
+    stimulus.ring_write(30, 45)
+    stimulus.ring_write(31, 46)
+    last = 1250
+    send(last)
+    # ring reset right after a write: the core has seen the request and still copies the shadow
+    ring_cycle = (CORE_FIRST + last * CORE_PERIOD) // RING_PERIOD + 5
+    stimulus.ring_write(ring_cycle, 51)
+    stimulus.ring_write(ring_cycle + 1, 52)
+    stimulus.rst_ring_n[ring_cycle] = 0
+    stimulus.rst_ring_n[ring_cycle + 3] = 1
+    stimulus.ring_write(ring_cycle + 5, 53)
+    send(last + 95)
+    last += 200
+    send(last)
+    # a core reset holds a transfer open; a ring reset then drops it and the pending write
+    core_low = last + 80
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_n[core_low + 200] = 1
+    ring_cycle = (CORE_FIRST + (core_low + 20) * CORE_PERIOD) // RING_PERIOD
+    stimulus.ring_write(ring_cycle, 61)
+    stimulus.ring_write(ring_cycle + 3, 62)
+    stimulus.rst_ring_n[ring_cycle + 6] = 0
+    stimulus.rst_ring_n[ring_cycle + 9] = 1
+    stimulus.ring_write(ring_cycle + 9, 63, hop=1)
+    stimulus.insert(0, bucket, 0x9999, 60, 30, not_before=core_low + 200)
+    stimulus.insert(1, bucket, 0x9999, 64, 33, not_before=core_low + 200)
+    last = core_low + 200 + 300
+    send(last)
+    stimulus.ring_write((CORE_FIRST + (last + 5) * CORE_PERIOD) // RING_PERIOD, 64)
+    last += 80
+    send(last)
+    # a ring reset while the acknowledge is on its way back
+    for lag in (2, 3, 4):
+        ring_cycle = (CORE_FIRST + (last + 10) * CORE_PERIOD) // RING_PERIOD
+        stimulus.ring_write(ring_cycle, 70 + lag)
+        stimulus.rst_ring_n[ring_cycle + lag - 2] = 0
+        stimulus.rst_ring_n[ring_cycle + lag + 1] = 1
+        stimulus.ring_write(ring_cycle + lag + 3, 80 + lag)
+        last += 120
+        send(last)
+    stimulus.cycles = last + bme.LATENCY + 10
+    return stimulus
+
+
+def case_long_reset(columns):
+    stimulus = Stimulus("long_reset", 111, columns,
+                        "Two ring writes during a long core reset, and writes into an open transfer.")
+    stimulus.fill_window()
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0x2020, 80, 12)
+    stimulus.insert(1, bucket, 0x2020, 82, 10)
+    block_hash = stimulus.block_hash(bucket, 0x2020)
+
+    def send(last):
+        stimulus.send_block(last - 8, block_hash, (80, 12), stimulus.compose(stimulus.near((80, 12)), stimulus.near((82, 10))))
+
+    stimulus.ring_write(8, 30)
+    last = 1250
+    send(last)
+    core_low = last + 70
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_n[core_low + 250] = 1
+    ring_cycle = (CORE_FIRST + (core_low + 10) * CORE_PERIOD) // RING_PERIOD
+    stimulus.ring_write(ring_cycle, 101)
+    stimulus.ring_write(ring_cycle + 8, 102)
+    stimulus.ring_write(ring_cycle + 9, 103, hop=1)
+    stimulus.insert(0, bucket, 0x2020, 80, 12, not_before=core_low + 250)
+    stimulus.insert(1, bucket, 0x2020, 82, 10, not_before=core_low + 250)
+    first_free = core_low + 250 + 2
+    stimulus.send_block(first_free, block_hash, (80, 12), stimulus.compose((80, 12), (82, 10)))
+    last = first_free + 8 + 48
+    send(last)
+    last += 300
+    send(last)
+    # the same with the core released between the two writes
+    core_low = last + 70
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_n[core_low + 40] = 1
+    ring_cycle = (CORE_FIRST + (core_low + 5) * CORE_PERIOD) // RING_PERIOD
+    stimulus.ring_write(ring_cycle, 111)
+    stimulus.ring_write(ring_cycle + 4, 112)
+    stimulus.ring_write(ring_cycle + 5, 113)
+    stimulus.insert(0, bucket, 0x2020, 80, 12, not_before=core_low + 40)
+    stimulus.insert(1, bucket, 0x2020, 82, 10, not_before=core_low + 40)
+    last = core_low + 40 + 300
+    for _ in range(3):
+        send(last)
+        last += 48
+    stimulus.cycles = last + bme.LATENCY
+    return stimulus
+
+
+def case_cold_start(columns):
+    stimulus = Stimulus("cold_start", 122, columns,
+                        "Lambda written in ring mode before clk runs; clk then starts with rst_n low for four cycles.")
+    start = 120
+    stimulus.clock_schedule = {0: 0, start: 1}
+    stimulus.rst_n = {0: 0, start + 4: 1}
+    stimulus.ring_write(6, 123)
+    stimulus.fill_window()
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0x3131, 15, 40)
+    stimulus.insert(1, bucket, 0x3131, 17, 43)
+    block_hash = stimulus.block_hash(bucket, 0x3131)
+    last = start + 1250
+    for index in range(3):
+        stimulus.send_block(last - 8, block_hash, (16, 41), stimulus.compose(stimulus.near((15, 40)), stimulus.near((17, 43))))
+        last += 48
+    stimulus.ring_write((CORE_FIRST + last * CORE_PERIOD) // RING_PERIOD, 124)
+    last += 48
+    stimulus.send_block(last - 8, block_hash, (16, 41), stimulus.compose(stimulus.near((15, 40)), stimulus.near((17, 43))))
+    stimulus.cycles = last + bme.LATENCY + 10
+    return stimulus
+
+
+def case_window_race(columns):
+    stimulus = Stimulus("window_race", 133, columns,
+                        "Window writes racing a block's reads: rows written between the pairing and refinement reads.")
+    stimulus.fill_window()
+    stimulus.ring_write(5, 12)
+    last = 1250
+    for index in range(36):
+        bucket = stimulus.fresh_bucket()
+        check = stimulus.random.randrange(1 << 16)
+        place0 = (stimulus.random.randint(8, 110), stimulus.random.randint(2, 54))
+        place1 = (stimulus.random.randint(8, 110), stimulus.random.randint(2, 54))
+        stimulus.insert(0, bucket, check, *place0)
+        stimulus.insert(1, bucket, check, *place1)
+        stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), place0,
+                        stimulus.compose(stimulus.near(place0), stimulus.near(place1)))
+        mode = index % 6
+        rows = []
+        for ref, place in ((0, place0), (1, place1)):
+            for row in range(place[1] - 1, place[1] + 9):
+                for segment in {max(0, place[0] - 3) // 16, min(127, place[0] + 10) // 16}:
+                    rows.append((ref, row % 64, segment))
+        stimulus.random.shuffle(rows)
+        if mode == 0:
+            first, count = last - 3, 12
+        elif mode == 1:
+            first, count = last + 1, 8
+        elif mode == 2:
+            first, count = last + 16, 6
+        elif mode == 3:
+            first, count = last + 20, 3
+        elif mode == 4:
+            first, count = last + 21, 2
+        else:
+            first, count = last - 1, 40
+        for ref, row, segment in rows[:count]:
+            pixels = [stimulus.random.randrange(256) for _ in range(16)]
+            stimulus.write_segment(ref, row, segment, pixels, not_before=first)
+        last += 48 if mode != 5 else 96
+    stimulus.cycles = last + bme.LATENCY + 10
+    return stimulus
+
+
+CASES_BY_NAME = {
+    "workload": case_workload,
+    "traffic": case_traffic,
+    "ties": case_ties,
+    "edges": case_edges,
+    "table": case_table,
+    "drops": case_drops,
+    "ring": case_ring,
+    "core_reset": case_core_reset,
+    "ring_reset": case_ring_reset,
+    "long_reset": case_long_reset,
+    "cold_start": case_cold_start,
+    "window_race": case_window_race,
+}
+
+
+# Timeline and files
+
+def choose_ring_offset(stimulus, core_cycles):
+    """First ring offset from 6 ns on at which no ring edge meets a core edge or an rst_n change."""
+    probe = bme.Timeline(core_cycles, CORE_PERIOD, CORE_FIRST, RING_PERIOD, 6000)
+    busy = {probe.core_edge(n) for n in range(core_cycles) if stimulus.clock(n)}
+    busy |= {probe.core_change(n) for n in stimulus.rst_n}
+    for offset in range(6000 + stimulus.seed % 97, 16000):
+        timeline = bme.Timeline(core_cycles, CORE_PERIOD, CORE_FIRST, RING_PERIOD, offset)
+        if all(timeline.ring_edge(m) not in busy for m in range(timeline.ring_cycles)):
+            return timeline
+    raise bme.ModelError(f"{stimulus.name}: no ring offset avoids the core edges")
+
+
+def header(stimulus, kind):
+    return [f"# {stimulus.name}.{kind}: generated by model/gen_cases.py from model/bme_model.py; do not edit",
+            f"# SAD_COLUMNS {stimulus.columns}, seed {stimulus.seed}. {stimulus.description}"]
+
+
+def core_lines(stimulus, trace):
+    """Lines of NAME.core, in cycle order, each written when its values change.
+
+    t cycles period first_edge ring_period ring_first_edge ring_cycles (ps, decimal)
+    c n on, r n rst_n, b n valid first data, p n valid addr data, h n valid data (inputs from cycle n on)
+    j n judged, y n win_pix_ready win_hash_ready (expected from cycle n on)
+    v n res_data (res_valid expected in cycle n only), l n (edge n is the last beat of a block with a result)
+    s from to (cycles of the sustained part, for the block interval)
+    """
+    timeline = trace.timeline
+    lines = header(stimulus, "core")
+    lines.append(f"t {timeline.core_cycles} {timeline.core_period} {timeline.core_first} "
+                 f"{timeline.ring_period} {timeline.ring_first} {timeline.ring_cycles}")
+    previous = {}
+
+    def changed(key, value):
+        if previous.get(key) == value:
+            return False
+        previous[key] = value
+        return True
+
+    for n, pins in enumerate(trace.core_pins):
+        if changed("clock", trace.core_clock[n]):
+            lines.append(f"c {n} {trace.core_clock[n]}")
+        if stimulus.steady and n == stimulus.steady[0]:
+            lines.append(f"s {stimulus.steady[0]} {stimulus.steady[1]}")
+        if changed("rst_n", pins.rst_n):
+            lines.append(f"r {n} {pins.rst_n}")
+        if changed("blk", (pins.blk_valid, pins.blk_first, pins.blk_data)) or pins.blk_valid:
+            lines.append(f"b {n} {pins.blk_valid} {pins.blk_first} {pins.blk_data:x}")
+        if changed("pix", (pins.pix_valid, pins.pix_addr, pins.pix_data)):
+            lines.append(f"p {n} {pins.pix_valid} {pins.pix_addr:x} {pins.pix_data:x}")
+        if changed("hash", (pins.hash_valid, pins.hash_data)):
+            lines.append(f"h {n} {pins.hash_valid} {pins.hash_data:x}")
+        outputs = trace.core_outputs[n]
+        if changed("judged", outputs is not None):
+            lines.append(f"j {n} {int(outputs is not None)}")
+        if outputs is not None:
+            if changed("ready", (outputs["pix_ready"], outputs["hash_ready"])):
+                lines.append(f"y {n} {outputs['pix_ready']} {outputs['hash_ready']}")
+            if outputs["res_valid"]:
+                lines.append(f"v {n} {outputs['res_data']:x}")
+            elif outputs["res_data"]:
+                raise bme.ModelError("res_data is not zero without res_valid")
+        happened = trace.core_events[n]
+        if happened and happened["accepted"] is not None and happened["accepted"].fields is not None:
+            lines.append(f"l {n}")
+    return lines
+
+
+def ring_lines(stimulus, trace):
+    """Lines of NAME.ring: r m rst_ring_n, i m valid data, j m judged, o m valid data (expected), from ring cycle m on."""
+    lines = header(stimulus, "ring")
+    previous = {}
+    for m, pins in enumerate(trace.ring_pins):
+        if previous.get("rst") != pins.rst_ring_n:
+            previous["rst"] = pins.rst_ring_n
+            lines.append(f"r {m} {pins.rst_ring_n}")
+        if previous.get("in") != (pins.valid, pins.data):
+            previous["in"] = (pins.valid, pins.data)
+            lines.append(f"i {m} {pins.valid} {pins.data:x}")
+        outputs = trace.ring_outputs[m]
+        if previous.get("judged") != (outputs is not None):
+            previous["judged"] = outputs is not None
+            lines.append(f"j {m} {int(outputs is not None)}")
+        if outputs is not None and previous.get("out") != (outputs["valid"], outputs["data"]):
+            previous["out"] = (outputs["valid"], outputs["data"])
+            lines.append(f"o {m} {outputs['valid']} {outputs['data']:x}")
+    return lines
+
+
+def dump(trace, folder, name):
+    """Expected outputs of every cycle, one hex line each, for comparing with a waveform."""
+    folder.mkdir(parents=True, exist_ok=True)
+    timeline = trace.timeline
+    (folder / f"{name}.param").write_text(f"{timeline.core_period} {timeline.core_first} "
+                                          f"{timeline.ring_period} {timeline.ring_first}\n")
+    with open(folder / f"{name}.core.hex", "w") as out:
+        for outputs in trace.core_outputs:
+            if outputs is None:
+                out.write("0" * 33 + "\n")
+            else:
+                flags = 8 | outputs["res_valid"] << 2 | outputs["pix_ready"] << 1 | outputs["hash_ready"]
+                out.write(f"{flags:x}{outputs['res_data']:032x}\n")
+    with open(folder / f"{name}.ring.hex", "w") as out:
+        for outputs in trace.ring_outputs:
+            value = 0 if outputs is None else 1 << 13 | outputs["valid"] << 12 | outputs["data"]
+            out.write(f"{value:04x}\n")
+
+
+def summary(stimulus, trace):
+    results = [happened["result"].fields for happened in trace.core_events if happened and happened["result"]]
+    hits = {}
+    for fields in results:
+        key = f"{fields['hits0']}{fields['hits1']}"
+        hits[key] = hits.get(key, 0) + 1
+    offsets = {(fields["dxa"], fields["dya"]) for fields in results} | {(fields["dxb"], fields["dyb"]) for fields in results}
+    lambdas = sorted({fields["lambda"] for fields in results})
+    slots = sum(fields["slot0"] + fields["slot1"] for fields in results)
+    return (f"{len(results)} results, hits {dict(sorted(hits.items()))}, {len(offsets)} offsets, "
+            f"slot 1 won {slots} times, lambdas {lambdas[:12]}{'...' if len(lambdas) > 12 else ''}")
+
+
+def build(name, columns, out, dump_folder=None):
+    stimulus = CASES_BY_NAME[name](columns)
+    timeline = choose_ring_offset(stimulus, stimulus.cycles)
+    trace = bme.simulate(stimulus, timeline, columns)
+    for condition, text in stimulus.checks:
+        if not condition():
+            raise bme.ModelError(f"{name}: the run did not do what it is for: {text}")
+    for cycle, accepted in stimulus.outcomes:
+        happened = trace.core_events[cycle]
+        if not happened or happened["completed"] is None or (happened["accepted"] is not None) != accepted:
+            raise bme.ModelError(f"{name}: the block ending at cycle {cycle} was not {'taken' if accepted else 'dropped'}")
+    out.mkdir(parents=True, exist_ok=True)
+    core = core_lines(stimulus, trace)
+    ring = ring_lines(stimulus, trace)
+    (out / f"{name}.core").write_text("\n".join(core) + "\n")
+    (out / f"{name}.ring").write_text("\n".join(ring) + "\n")
+    if dump_folder:
+        dump(trace, Path(dump_folder), name)
+    return stimulus, trace
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="runs to write (default: all)")
+    parser.add_argument("--columns", type=int, help="SAD_COLUMNS (default: from rtl/bme_pkg.sv)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--dump", type=Path, help="also write the expected outputs of every cycle here")
+    arguments = parser.parse_args()
+    columns = bme.check_columns(arguments.columns) if arguments.columns else bme.sad_columns_from_package()
+    for name in arguments.names or CASES_BY_NAME:
+        stimulus, trace = build(name, columns, arguments.out, arguments.dump)
+        size = sum((arguments.out / f"{name}.{kind}").stat().st_size for kind in ("core", "ring"))
+        print(f"{name}: {trace.timeline.core_cycles} cycles, {size // 1024} KiB, {summary(stimulus, trace)}")
+
+
+if __name__ == "__main__":
+    main()
