@@ -25,7 +25,7 @@ check that covers it. Bench runs are named by their ``+case`` argument.
      - Lookups in a reference find nothing while its clear runs, and
        ``win_hash_ready`` stays low, so a clear is seen by every header taken
        at or after its edge. The same clear runs after every core reset.
-     - ``table``, ``resets``
+     - ``table``, ``core_reset``
    * - R2
      - With the ring clock stopped in ``func``, the ring flops and the lambda
        crossing are timed only in a secondary mode.
@@ -40,7 +40,7 @@ check that covers it. Bench runs are named by their ``+case`` argument.
        reset value, so the beat is lost.
      - serious
      - Each ready is its register ANDed with the inverted synchronized reset.
-     - ``resets``
+     - ``core_reset``
    * - R4
      - With ``scan_en`` held at 1, the timer passes no edge through a clock
        gate, so the flow never repairs hold on gated shift paths.
@@ -63,7 +63,7 @@ check that covers it. Bench runs are named by their ``+case`` argument.
      - minor
      - A pending register takes a write that arrives while a transfer is
        open, the newest wins, and it is sent when the transfer closes.
-     - ``ring``, ``resets``
+     - ``ring``, ``long_reset``
    * - R7
      - The listed result fields fill about 125 of 128 bits, so a result with
        no constant bit cannot be built.
@@ -80,7 +80,7 @@ check that covers it. Bench runs are named by their ``+case`` argument.
      - The acknowledge is ANDed with the ``rst_n`` pin ahead of the node's
        synchronizer, and ``rst_n`` must stay low for at least four ``clk``
        cycles with ``clk`` running.
-     - ``bringup``
+     - ``cold_start``
    * - S2
      - At the full block rate a block is always in flight, so upstream cannot
        keep from rewriting window rows that a block uses, and the plan gave
@@ -90,7 +90,7 @@ check that covers it. Bench runs are named by their ``+case`` argument.
        at its own edge, so a segment written between the pairing and the
        refinement reads is seen by the later reads only. The model follows
        this cycle by cycle.
-     - ``window``
+     - ``window_race``
    * - S3
      - A clear taken behind unfinished inserts was either seen late by a
        header or left the later insert's entry valid.

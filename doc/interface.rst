@@ -193,6 +193,7 @@ Block bus
      - pixel ``c`` of row ``r``
 
 Bits not listed are ignored. Beats may be separated by idle cycles.
+``blk_first`` and ``blk_data`` are ignored while ``blk_valid`` is low.
 
 Framing, at each non-reset edge with ``blk_valid`` high:
 
@@ -213,7 +214,9 @@ Result
 ------
 
 ``res_valid`` is high for one cycle per accepted block. ``res_data`` is zero
-in every cycle in which ``res_valid`` is low.
+in every cycle in which ``res_valid`` is low. Both are registers, cleared at
+every reset edge, so a result loaded at the last edge before a reset is still
+driven during the first cycle of the reset.
 
 .. list-table::
    :header-rows: 1
@@ -420,6 +423,8 @@ Resets
        lambda kept
    * - first ring cycle after a ring reset
      - a packet is taken and passed on
+   * - window contents across a core reset
+     - kept; only the tables are cleared
 
 Scan
 ----

@@ -83,7 +83,10 @@ A position whose moving block would leave the window (x outside 0 to 120 or y
 outside 0 to 56) is never chosen. Offset (0, 0) is always inside, so each
 phase has a winner. In each phase the winner is the position of least cost;
 among equal costs the lowest index wins. Phase B's centre is phase A's winner,
-so the final cost is never above phase A's.
+so the final cost is never above phase A's, unless a window write lands
+between the pairing reads and the refinement reads (see the interface
+description): phase A's fixed side comes from the pairing reads and phase B's
+moving rows from the later reads.
 
 Cost
 ~~~~
@@ -121,7 +124,7 @@ Pipeline and schedule
    * - block input
      - ``bme_block_in``
      - frames beats, checks the interval, two block buffers (receiving and
-       working), the lookup results of the receiving block
+       working), lambda and candidates at the last beat
      - beats
    * - hash table
      - ``bme_hash_table``
@@ -183,9 +186,40 @@ serves vertical offset -1 at block row ``j``, offset 0 at row ``j - 1`` and
 offset +1 at row ``j - 2``. The fixed rows fan out to every column, which is
 the widest net group of the design.
 
-The latency budget at the first synthesis is pairing done at slot 21, phase A
-at 39, phase B at 56 and the result register at 59. Spare cycles are kept in
-the path to ``LATENCY``, which is the same for every block.
+The schedule as built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - slots
+   * - pairing reads, align, difference, row sum, accumulate
+     - 1 to 21 (decision at 21)
+   * - refinement reads; reference 1 rows into the phase B buffer
+     - 22 to 31
+   * - phase A vector cost and accumulator preload
+     - 22 to 24
+   * - phase A lanes, row sums, accumulation, minimum
+     - 24 to 38
+   * - phase B vector cost and preload
+     - 39 to 41
+   * - phase B lanes, row sums, accumulation, minimum
+     - 40 to 54
+   * - spare
+     - 55 to 58
+   * - result register
+     - 59, so ``res_valid`` is high in cycle ``L + 60``
+
+Phase B takes its block rows into its delay lines by slot 47, so a block
+buffer is free again 48 cycles after its block's last beat, and two buffers
+(receiving and working) serve. The accumulators start from the position's
+vector cost, with a flag that makes a position outside the window lose every
+compare, so each accumulator ends holding the cost. The four spare cycles are
+kept in the path to ``LATENCY``, which is the same for every block.
+
+A lookup reads its banks at edge ``H + 1``, registers the SRAM data at
+``H + 2``, matches the ways at ``H + 3`` and fills the candidate slots at
+``H + 4``, so the candidates are ready well before the eighth row.
 
 Size
 ~~~~
@@ -298,8 +332,10 @@ Full scan uses 16 chains: 15 balanced chains on ``clk`` and one on
 stage of a synchronizer. The scan ports are in the RTL, with ``scan_out`` tied
 low until the chains are stitched. Clock gates are instantiated through
 ``bme_clock_gate`` (an ICGx1 with its test enable on ``scan_en``) on the block
-buffers, the pairing and refinement registers, the cost stage and the
-loader, since the array works about 30 cycles in every 48.
+buffers, the SRAM read registers, the pairing and refinement registers, the
+cost stage and the loader queue, since the array works about 30 cycles in
+every 48. Registers behind a gate hold data only and have no reset, except the
+result register, whose gate is enabled in reset.
 
 Floorplan and power
 -------------------
