@@ -1,0 +1,28 @@
+Runs
+====
+
+One row per run that decided something; the record named in the first column
+has the details. Slack is at the slow corner (SS, 0.63 V, 100 C) in ps; hold at
+the fast corner. A dash is a figure the run did not reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth_size (N = 4 to 7)
+     - 0fd3757
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,386 to 16,662
