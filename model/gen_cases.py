@@ -18,6 +18,9 @@ CORE_PERIOD = 889
 RING_PERIOD = 10000
 CORE_FIRST = 1000
 
+# Gate-level and mutant checks repeat every run many times, so each run stays short
+CYCLE_LIMIT = 10000
+
 
 class Item:
     def __init__(self, data, address, not_before):
@@ -93,6 +96,8 @@ class Stimulus:
         self.steady = None
         self.pins = bme.CorePins()
         self.checks = []
+        self.result_checks = []
+        self.results = {}
         self.outcomes = []
         self.cycles = 0
 
@@ -238,6 +243,249 @@ class Stimulus:
     def expect(self, condition, text):
         self.checks.append((condition, text))
 
+    def expect_result(self, last, condition, text):
+        """condition(fields) must hold for the result of the block whose last beat is at cycle last."""
+        self.result_checks.append((last, condition, text))
+
+
+# Designed searches
+
+def offset_of(index, columns):
+    return (index % columns - columns // 2, index // columns - 1)
+
+
+def shifted(position, offset):
+    return (position[0] + offset[0], position[1] + offset[1])
+
+
+def add_texture(image, rng, rows, xs, low, high):
+    for row in rows:
+        for x in xs:
+            image[row][x] = rng.randint(low, high)
+
+
+def patch_of(image, position):
+    x, y = position
+    return [image[y + row][x:x + 8] for row in range(8)]
+
+
+def moving_rows(image, centre, columns):
+    x, y = centre
+    left = x - columns // 2
+    return [image[y - 1 + step][left:left + columns + 7] for step in range(10)]
+
+
+def phase_scores(moving, fixed, block, centre, other, colocated, lam, columns, moving_ref):
+    """Cost, sad_bi and lane inputs of every position of one phase (None outside the window), and the winner."""
+    half = columns // 2
+    scores = []
+    for index in range(3 * columns):
+        dx, dy = offset_of(index, columns)
+        x, y = centre[0] + dx, centre[1] + dy
+        if not bme.inside_window(x, y):
+            scores.append(None)
+            continue
+        lanes = [[moving[row + dy + 1][column + dx + half] for column in range(8)] for row in range(8)]
+        average = [[(lanes[row][column] + fixed[row][column] + 1) >> 1 for column in range(8)] for row in range(8)]
+        sad = sum(abs(average[row][column] - block[row][column]) for row in range(8) for column in range(8))
+        moved = (x - colocated[0], y - colocated[1])
+        held = (other[0] - colocated[0], other[1] - colocated[1])
+        vectors = moved + held if moving_ref == 0 else held + moved
+        scores.append({"cost": sad + bme.vector_cost(lam, vectors), "sad": sad, "moving": lanes, "average": average})
+    inside = [index for index, score in enumerate(scores) if score]
+    winner = min(inside, key=lambda index: (scores[index]["cost"], index))
+
+    # The model must agree, or the design rests on a wrong score
+    cost, sad, dx, dy = bme.refine_phase(moving, fixed, block, centre, other, colocated, lam, columns, moving_ref)
+    if (cost, sad, dx, dy) != (scores[winner]["cost"], scores[winner]["sad"], *offset_of(winner, columns)):
+        raise bme.ModelError("designed phase scores disagree with the model")
+    return scores, winner
+
+
+class SearchPlan:
+    """The search of one block on a known window, as the specification defines it."""
+
+    def __init__(self, image, candidates, colocated, block, lam, columns):
+        self.best = []
+        for ref in range(2):
+            sads = [sum(abs(pixel - wanted) for line, block_row in zip(patch_of(image[ref], place), block)
+                        for pixel, wanted in zip(line, block_row)) for place in candidates[ref]]
+            slot = 1 if len(sads) == 2 and sads[1] < sads[0] else 0
+            self.best.append((slot, candidates[ref][slot]))
+        centre0, centre1 = self.best[0][1], self.best[1][1]
+        self.scores_a, self.winner_a = phase_scores(
+            moving_rows(image[0], centre0, columns), patch_of(image[1], centre1),
+            block, centre0, centre1, colocated, lam, columns, 0)
+        held = shifted(centre0, offset_of(self.winner_a, columns))
+        self.scores_b, self.winner_b = phase_scores(
+            moving_rows(image[1], centre1, columns), patch_of(image[0], held),
+            block, centre1, held, colocated, lam, columns, 1)
+
+
+def large_lanes(score, block):
+    """Every pixel column has a lane of at least 128 in some row, so bit 7 of every lane is used."""
+    return all(any(abs(score["average"][row][column] - block[row][column]) >= 128 for row in range(8))
+               for column in range(8))
+
+
+class Designer:
+    """Draws blocks on a textured part of both windows whose search ends where it is told to.
+
+    Both references hold independent random texture in the same rows, dark on the left half and bright on
+    the right, so a misaligned position nearly always scores far worse than the aligned one. A draw whose
+    search ends elsewhere is dropped and drawn again."""
+
+    DARK = (16, 100)
+    BRIGHT = (155, 240)
+
+    def __init__(self, stimulus, seed, rows):
+        self.stimulus = stimulus
+        self.random = random.Random(seed)
+        self.columns = stimulus.columns
+        self.half = stimulus.half
+        self.rows = rows
+        for ref in range(2):
+            add_texture(stimulus.image[ref], self.random, rows, range(0, 64), *self.DARK)
+            add_texture(stimulus.image[ref], self.random, rows, range(64, 128), *self.BRIGHT)
+
+    def fits(self, centre, dark):
+        """The ten moving rows around centre lie inside the texture of one brightness."""
+        x, y = centre
+        low, high = (0, 63) if dark else (64, 127)
+        left = x - self.half
+        return (low <= left and left + self.columns + 6 <= high and x <= bme.MAX_X
+                and self.rows[0] <= y - 1 and y + 8 <= self.rows[-1])
+
+    def place(self, dark):
+        while True:
+            position = (self.random.randint(0, bme.MAX_X), self.random.randint(self.rows[0] + 1, self.rows[-1] - 8))
+            if self.fits(position, dark):
+                return position
+
+    def draw(self, offset_a, offset_b, dark, two_hits, spikes, colocated_spread):
+        """One attempt: both truths at one position, candidates placed so that the targets are the offsets."""
+        stimulus = self.stimulus
+        truth = self.place(dark)
+        centres = (shifted(truth, (-offset_a[0], -offset_a[1])), shifted(truth, (-offset_b[0], -offset_b[1])))
+        if not all(self.fits(centre, dark) for centre in centres):
+            return None
+        candidates = []
+        for ref in range(2):
+            if two_hits[ref]:
+                other = self.place(dark)
+                candidates.append([centres[ref], other] if self.random.random() < 0.5 else [other, centres[ref]])
+            else:
+                candidates.append([centres[ref]])
+        colocated = (min(bme.MAX_X, max(0, truth[0] + self.random.randint(-colocated_spread, colocated_spread))),
+                     min(bme.MAX_Y, max(0, truth[1] + self.random.randint(-colocated_spread, colocated_spread))))
+        rows0 = patch_of(stimulus.image[0], truth)
+        rows1 = patch_of(stimulus.image[1], truth)
+        block = [[min(255, max(0, ((a + b + 1) >> 1) + self.random.randint(-2, 2))) for a, b in zip(row0, row1)]
+                 for row0, row1 in zip(rows0, rows1)]
+
+        # Spikes far from any prediction, in every column
+        spiked = set()
+        for column in range(8):
+            for row in self.random.sample(range(8), spikes):
+                block[row][column] = 255 if dark else 0
+                spiked.add((row, column))
+        return {"candidates": candidates, "centres": centres, "colocated": colocated, "block": block,
+                "spiked": spiked}
+
+    def contrast(self, index_a, index_b, lam, dark, two_hits=(False, False)):
+        """A block whose phase A and phase B winners are the given indices, each with a lane of 128 or more
+        in every pixel column."""
+        columns = self.columns
+        for _ in range(2000):
+            design = self.draw(offset_of(index_a, columns), offset_of(index_b, columns), dark, two_hits, 2, 1)
+            if design is None:
+                continue
+            plan = SearchPlan(self.stimulus.image, design["candidates"], design["colocated"], design["block"], lam,
+                              columns)
+            if ([place for _, place in plan.best] != list(design["centres"])
+                    or (plan.winner_a, plan.winner_b) != (index_a, index_b)):
+                continue
+            if not (large_lanes(plan.scores_a[index_a], design["block"])
+                    and large_lanes(plan.scores_b[index_b], design["block"])):
+                continue
+            return design, plan
+        raise bme.ModelError(f"{self.stimulus.name}: no contrast block found for indices {index_a} and {index_b}")
+
+    def tie(self, phase, index_x, lam, dark):
+        """A block whose phase ('a' or 'b') has exactly equal least costs at index_x and one other position, with
+        different moving pixels in every lane of the two."""
+        columns = self.columns
+        others = [index for index in range(3 * columns) if index != index_x]
+        for _ in range(4000):
+            if phase == "a":
+                index_a, index_b = index_x, self.random.randrange(3 * columns)
+            else:
+                index_a, index_b = self.random.randrange(3 * columns), index_x
+            design = self.draw(offset_of(index_a, columns), offset_of(index_b, columns), dark, (False, False), 1, 2)
+            if design is None:
+                continue
+            block = design["block"]
+            plan = SearchPlan(self.stimulus.image, design["candidates"], design["colocated"], block, lam, columns)
+            if (plan.winner_a, plan.winner_b) != (index_a, index_b):
+                continue
+            scores = plan.scores_a if phase == "a" else plan.scores_b
+            index_y = self.random.choice(others)
+            low, high = scores[index_x], scores[index_y]
+            if high is None:
+                continue
+            if any(low["moving"][row][column] == high["moving"][row][column]
+                   for row in range(8) for column in range(8)):
+                continue
+            gap = high["cost"] - low["cost"]
+            if gap <= 0 or gap % 2:
+                continue
+
+            # Move block pixels from X's prediction towards Y's. Each step inside the span between the two
+            # predictions takes 2 off the gap, so the parity of the gap decides whether a tie can be reached.
+            spans = []
+            for row in range(8):
+                for column in range(8):
+                    if (row, column) in design["spiked"]:
+                        continue
+                    near, far = low["average"][row][column], high["average"][row][column]
+                    if near == far:
+                        continue
+                    step = 1 if far > near else -1
+                    if (block[row][column] - near) * step < 0:
+                        block[row][column] = near
+                    room = (far - block[row][column]) * step
+                    if room > 0:
+                        spans.append((row, column, step, room))
+            steps = gap // 2
+            total = sum(room for *_, room in spans)
+            if total < steps:
+                continue
+            need = steps
+            for row, column, step, room in spans:
+                move = min(room, (room * steps + total - 1) // total, need)
+                block[row][column] += step * move
+                need -= move
+
+            plan = SearchPlan(self.stimulus.image, design["candidates"], design["colocated"], block, lam, columns)
+            scores = plan.scores_a if phase == "a" else plan.scores_b
+            winner = plan.winner_a if phase == "a" else plan.winner_b
+            if phase == "b" and plan.winner_a != index_a:
+                continue
+            if scores[index_x]["cost"] != scores[index_y]["cost"] or winner != min(index_x, index_y):
+                continue
+            return design, plan, index_y
+        raise bme.ModelError(f"{self.stimulus.name}: no phase {phase} tie found at index {index_x}")
+
+    def send(self, last, design, lam):
+        """Inserts the candidates (slot 0 last, since an insert takes way 0) and sends the block."""
+        stimulus = self.stimulus
+        bucket = stimulus.fresh_bucket()
+        check = self.random.randrange(1 << 16)
+        for ref in range(2):
+            for place in reversed(design["candidates"][ref]):
+                stimulus.insert(ref, bucket, check, *place)
+        stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), design["colocated"], design["block"])
+
 
 # Runs
 
@@ -303,7 +551,8 @@ def case_traffic(columns):
 
 def case_ties(columns):
     stimulus = Stimulus("ties", 33, columns,
-                        "Flat areas, lambda 0 and symmetric vectors, so that costs and pairing SADs tie.")
+                        "Flat areas, lambda 0 and symmetric vectors, so that costs and pairing SADs tie, and exact "
+                        "ties between textured positions whose lanes all differ.")
     for ref in range(2):
         for row in range(16, 48):
             for x in range(32, 96):
@@ -311,6 +560,7 @@ def case_ties(columns):
         for row in range(0, 12):
             for x in range(0, 40):
                 stimulus.image[ref][row][x] = 200
+    designer = Designer(stimulus, 3301, range(49, 63))
     stimulus.fill_window()
     stimulus.ring_write(6, 0)
     last = 1250
@@ -343,17 +593,39 @@ def case_ties(columns):
             stimulus.ring_write(last * CORE_PERIOD // RING_PERIOD, 255)
     for end, block_hash, colocated, pixels in schedule:
         stimulus.send_block(end - 8, block_hash, colocated, pixels)
+
+    # Exact ties between two textured positions whose lanes all differ, at every offset of each phase. A
+    # change to any lane of either position breaks the tie one way or the other.
+    lam = 6
+    stimulus.ring_write((CORE_FIRST + last * CORE_PERIOD) // RING_PERIOD, lam)
+    last += 60
+    for phase in ("b", "a"):
+        for index_x in range(3 * columns):
+            design, plan, index_y = designer.tie(phase, index_x, lam, index_x % 2 == 0)
+            designer.send(last, design, lam)
+            winner_a, winner_b = plan.winner_a, plan.winner_b
+            if phase == "a":
+                winner_a = min(index_x, index_y)
+            else:
+                winner_b = min(index_x, index_y)
+            wanted = (*offset_of(winner_a, columns), *offset_of(winner_b, columns), plan.scores_b[winner_b]["cost"])
+            stimulus.expect_result(last, lambda fields, wanted=wanted: (
+                fields["dxa"], fields["dya"], fields["dxb"], fields["dyb"], fields["cost"]) == wanted,
+                f"phase {phase} tie between indices {index_x} and {index_y}")
+            last += 48
     stimulus.cycles = last + bme.LATENCY + 20
     return stimulus
 
 
 def case_edges(columns):
     stimulus = Stimulus("edges", 44, columns,
-                        "Positions at x 0 and 120, y 0 and 56, segment boundaries, clamped headers and extreme costs.")
+                        "Positions at x 0 and 120, y 0 and 56, segment boundaries, clamped headers, extreme costs, "
+                        "and high-contrast blocks that win at every offset in both phases.")
     for row in range(48, 64):
         for x in range(0, 16):
             stimulus.image[0][row][x] = 0
             stimulus.image[1][row][x] = 0
+    designer = Designer(stimulus, 4401, range(12, 26))
     stimulus.fill_window()
     stimulus.ring_write(5, 255)
     half = stimulus.half
@@ -395,6 +667,21 @@ def case_edges(columns):
     last += 48
     stimulus.send_block(last - 8, stimulus.block_hash(stimulus.fresh_bucket(), 7), (0, 56), [[255] * 8 for _ in range(8)])
     last += 48
+
+    # Every offset wins once in each phase, on dark texture with bright spikes and the reverse. The spikes
+    # keep a lane of each winner at 128 or more, so a lost top bit in any lane changes the result.
+    positions = 3 * columns
+    for dark in (True, False):
+        order = list(range(positions))
+        designer.random.shuffle(order)
+        for index_a, index_b in enumerate(order):
+            design, plan = designer.contrast(index_a, index_b, 255, dark, (index_a % 3 == 1, index_a % 3 == 2))
+            designer.send(last, design, 255)
+            wanted = (*offset_of(index_a, columns), *offset_of(index_b, columns), plan.scores_b[index_b]["cost"])
+            stimulus.expect_result(last, lambda fields, wanted=wanted: (
+                fields["dxa"], fields["dya"], fields["dxb"], fields["dyb"], fields["cost"]) == wanted,
+                f"contrast block wins at indices {index_a} and {index_b}")
+            last += 48
     stimulus.cycles = last + bme.LATENCY
     return stimulus
 
@@ -825,6 +1112,42 @@ def case_window_race(columns):
             pixels = [stimulus.random.randrange(256) for _ in range(16)]
             stimulus.write_segment(ref, row, segment, pixels, not_before=first)
         last += 48 if mode != 5 else 96
+
+    # Reference 1 rows rewritten at slots 17 to 21, after the pairing reads took phase A's fixed side and
+    # before the refinement reads. Phase B's centre then no longer scores phase A's winner cost. Noise in
+    # the rewritten rows always leaves phase B above phase A. When the block is made from the rewritten
+    # rows instead, phase B mostly ends below.
+    last += 150
+    better = []
+    for index in range(16):
+        bucket = stimulus.fresh_bucket()
+        check = stimulus.random.randrange(1 << 16)
+        place0 = (stimulus.random.randint(8, 110), stimulus.random.randint(2, 50))
+        place1 = (stimulus.random.randint(8, 110), stimulus.random.randint(2, 50))
+        stimulus.insert(0, bucket, check, *place0, not_before=last - 200)
+        stimulus.insert(1, bucket, check, *place1, not_before=last - 200)
+        segment = (place1[0] + 4) // 16
+        worse = index % 2 == 0
+        if worse:
+            pixels = stimulus.compose(place0, place1, noise=1)
+        for row in range(place1[1] + 1, place1[1] + 6):
+            if worse:
+                written = [stimulus.random.randrange(256) for _ in range(16)]
+            else:
+                written = [(pixel + 97) % 256 for pixel in stimulus.image[1][row][16 * segment:16 * segment + 16]]
+            stimulus.write_segment(1, row, segment, written, not_before=last + 15)
+        if not worse:
+            pixels = stimulus.compose(place0, place1, noise=1)
+        stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), place0, pixels)
+        if worse:
+            stimulus.expect_result(last, lambda fields: fields["cost"] > fields["cost_a"],
+                                   "noise in reference 1 rows leaves phase B above phase A")
+        else:
+            better.append(last)
+        last += 48
+    stimulus.expect(lambda: 2 * sum(stimulus.results[end]["cost"] < stimulus.results[end]["cost_a"]
+                                    for end in better) >= len(better),
+                    "rewritten reference 1 rows move phase B below phase A in at least half of the blocks")
     stimulus.cycles = last + bme.LATENCY + 10
     return stimulus
 
@@ -969,11 +1292,18 @@ def summary(stimulus, trace):
 
 def build(name, columns, out, dump_folder=None):
     stimulus = CASES_BY_NAME[name](columns)
+    if stimulus.cycles >= CYCLE_LIMIT:
+        raise bme.ModelError(f"{name}: {stimulus.cycles} core cycles, the limit is {CYCLE_LIMIT}")
     timeline = choose_ring_offset(stimulus, stimulus.cycles)
     trace = bme.simulate(stimulus, timeline, columns)
+    stimulus.results = {happened["result"].last: happened["result"].fields for happened in trace.core_events
+                        if happened and happened["result"]}
     for condition, text in stimulus.checks:
         if not condition():
             raise bme.ModelError(f"{name}: the run did not do what it is for: {text}")
+    for last, condition, text in stimulus.result_checks:
+        if last not in stimulus.results or not condition(stimulus.results[last]):
+            raise bme.ModelError(f"{name}: the run did not do what it is for: {text} (block ending at cycle {last})")
     for cycle, accepted in stimulus.outcomes:
         happened = trace.core_events[cycle]
         if not happened or happened["completed"] is None or (happened["accepted"] is not None) != accepted:
