@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/bme.toml
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: help cases model-test bench ci early signoff record views clean
+.PHONY: help cases cases-check model-test bench ci ci-signoff ci-early signoff record views clean
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -22,7 +22,21 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
+# The committed cases must be what the generator writes now
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(BME_OBJECTS)/3_3_place_gp_legal.odb -j $(THREADS) --out build/signoff/ci_early
+
+# The test command of the README
+ci: model-test cases-check reset-xcheck ci-signoff ci-early
+
 include flow/flow.mk
+include scripts/checks.mk

@@ -26,3 +26,12 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - \-
      - 14,386 to 16,662
+   * - place_first_rtl
+     - 0fd3757
+     - detailed placement
+     - +19.0
+     - 0
+     - -4.0 (before repair)
+     - 0 (trial global route)
+     - \-
+     - 6,984 cells + 8,427 macros

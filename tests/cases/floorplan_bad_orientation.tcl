@@ -4,6 +4,8 @@
 read_db $::env(PLACED_ODB)
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match "*u_pix_r0_odd?u_macro" [$inst getName]]} {
+    # The macro is locked by the flow, so unlock it before turning it
+    $inst setPlacementStatus PLACED
     $inst setOrient MX
     puts "bad input: [$inst getName] turned to MX"
   }

@@ -1,0 +1,13 @@
+# bme flow constraints
+# The functional clocks and budgets, with scan_en and both resets left free so
+# that placement and repair also see the shift and reset paths.
+
+create_clock -name clk -period 889 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk_in]
+create_generated_clock -name ring_clk_out -source [get_ports ring_clk_in] -divide_by 1 [get_ports ring_clk_out]
+
+set core_input_delay 360
+set core_output_delay 400
+set link_delay 4000
+set link_at_pin 1
+source constraints/bme_common.tcl

@@ -1,0 +1,52 @@
+# bme on ASAP7, OpenROAD-flow-scripts settings
+
+export BME_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BME_SCRIPTS = $(BME_ROOT)/flow/scripts
+
+export DESIGN_NAME = bme
+export DESIGN_NICKNAME = bme
+export PLATFORM = asap7
+export WORK_HOME ?= $(BME_ROOT)/build/flow
+
+# Design
+export VERILOG_FILES = $(addprefix $(BME_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BME_ROOT)/design.json))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(BME_ROOT)/constraints/bme_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                        $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# Die, core, macro columns and pins come from the sizing step in flow.mk.
+BME_PLAN = $(WORK_HOME)/objects/asap7/bme/base/bme_plan
+-include $(BME_PLAN).mk
+export BME_PLAN_TCL = $(BME_PLAN).tcl
+export FOOTPRINT_TCL = $(BME_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(BME_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(BME_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(BME_SCRIPTS)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+$(WORK_HOME)/results/asap7/bme/base/2_1_floorplan.odb: $(BME_PLAN).mk $(BME_PLAN).tcl $(BME_ROOT)/flow/pin_order.cfg
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(BME_SCRIPTS)/place_supplies.tcl
+export POST_RESIZE_TCL = $(BME_SCRIPTS)/place_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(BME_SCRIPTS)/place_supplies.tcl

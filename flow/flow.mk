@@ -1,0 +1,53 @@
+# Physical flow for bme: make -f flow/flow.mk place, or through the top Makefile
+
+BME_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BME_ROOT := $(abspath $(BME_FLOW_DIR)/..)
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BME_WORK = $(BME_ROOT)/build/flow
+BME_RESULTS = $(BME_WORK)/results/asap7/bme/base
+BME_REPORTS = $(BME_WORK)/reports/asap7/bme/base
+BME_OBJECTS = $(BME_WORK)/objects/asap7/bme/base
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4
+# has no scan twin, so synthesis must not map flops to it.
+BME_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BME_FLOW_DIR)/config.mk WORK_HOME=$(BME_WORK) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BME_DONT_USE)'
+
+BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+.PHONY: synth floorplan place place-report ci-place check-floorplan-bad flow-clean
+
+synth:
+	$(BME_ORFS) synth
+	python3 $(BME_FLOW_DIR)/scripts/synth_cells.py $(BME_REPORTS)/synth_stat.txt $(BME_REPORTS)/synth_cells.txt
+
+floorplan: synth
+	cd $(BME_ROOT) && BME_RESULTS=$(BME_RESULTS) BME_OBJECTS=$(BME_OBJECTS) $(BME_OPENROAD) $(BME_FLOW_DIR)/scripts/plan.tcl
+	$(BME_ORFS) floorplan
+
+place: floorplan
+	$(BME_ORFS) place
+
+place-report: place
+	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report
+	$${PYTHON_EXE:-python3} $(BME_FLOW_DIR)/scripts/place_image.py $(BME_OBJECTS)/bme_place_boxes.tsv $(BME_WORK)/place.png
+
+# CI stops after global placement.
+ci-place: floorplan
+	$(BME_ORFS) $(BME_RESULTS)/3_3_place_gp.odb
+	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+	python3 $(BME_ROOT)/scripts/check_floorplan.py $(BME_OBJECTS)/3_3_place_gp_legal.odb $(BME_RESULTS)/1_synth.odb
+
+check-floorplan-bad:
+	mkdir -p $(BME_WORK)/bad
+	cd $(BME_ROOT) && PLACED_ODB=$(BME_OBJECTS)/3_3_place_gp_legal.odb BAD_ODB=$(BME_WORK)/bad/3_3_place_gp.odb \
+		$(BME_OPENROAD) tests/cases/floorplan_bad_orientation.tcl
+	! python3 $(BME_ROOT)/scripts/check_floorplan.py $(BME_WORK)/bad/3_3_place_gp.odb $(BME_RESULTS)/1_synth.odb
+
+flow-clean:
+	rm -rf $(BME_WORK)/results $(BME_WORK)/logs $(BME_WORK)/reports $(BME_WORK)/objects $(BME_WORK)/bad
