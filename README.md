@@ -1,0 +1,80 @@
+# Battambang-ME
+
+Battambang-ME (`bme`) is the hash-seeded bi-prediction motion search engine of
+one encoder pipe. It takes an 8x8 luma block with its 32-bit hash at most every
+48 cycles, finds exact hash matches in two reference windows, checks up to two
+per reference by SAD, refines the best pair jointly around them, and returns
+the best vector pair and its cost exactly 60 cycles after the block's last
+beat. It is hardened as one flat ASAP7 macro at 1.125 GHz with eight SRAMs,
+and the chip stacks eight copies vertically.
+
+![placement](runs/place_first_rtl.png)
+
+Placement of the full RTL at 0.889 ns (run `place_first_rtl`): SRAM columns
+flush with the north edge, the refinement array and cost stage east of them.
+
+## Targets and results
+
+Figures come from commit a6506fd and the runs named. Nothing is signed off
+yet: the block has not been routed, and no full `signoff run` has been made.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 889 ps | placed WNS +19 ps, TNS 0 (ideal clocks, no scan) | place_first_rtl |
+| block interval | at most 48 cycles | 48 cycles (23.4 M blocks/s) | bench `workload` |
+| latency | fixed, at most 64 cycles | 60 cycles in every run, spread 0 | bench, all runs |
+| size | about 50,000 cells | 52,794 cells (49,806 less buffers and ties), `SAD_COLUMNS` = 5 | synth_size |
+| outline | 2:1 at 54% utilization | 246.24 x 123.12 um, 53.7% | place_first_rtl |
+| SLVT share | at most 25% of cells | 6.0% placed | place_first_rtl |
+| ring pins | south and north twins within one track | 0 um apart | place_first_rtl |
+| signal layers | M1 to M7 | M7 set as the top routing layer; not routed | place_first_rtl |
+| clock insertion, skew | 350 ps, 80 ps | open: no clock tree in the flow yet | |
+| setup and hold, all modes and corners | slack at least 0 | open: not routed | |
+| static IR drop | 2% per rail | open: not run | |
+| Liberty models | each arc within 10 ps | open: not written | |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | signoff `--only mutants` |
+| coverage | 90% of lines and branches | passes | signoff `--only coverage` |
+
+## What is closed and what is open
+
+Closed: the specification (doc/), the bit-exact reference model, the full RTL,
+the self-checking bench with twelve runs that all pass against the model,
+coverage and mutants, the constraints of the three modes, and the flow through
+detailed placement with `signoff run --early` passing on the placed database.
+
+Open: scan insertion, the clock tree, routing, GDS, the hand-off views, the
+full sign-off run and the checks of our own that need a routed database.
+
+## Tools
+
+The project needs the machine's `signoff` command, the project's sign-off:
+only SIGNOFF PASS from `signoff run signoff/bme.toml` signs the block off.
+It also needs OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform), Yosys with
+`read_slang`, OpenROAD, Verilator, Icarus Verilog and Python 3 with pytest.
+
+## Test command
+
+```
+make ci
+```
+
+runs the model's tests, checks that tests/cases is what the generator writes,
+the four-state reset check, `signoff run signoff/bme.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its floorplan check, and `signoff run --early` on the placed database.
+`.ci/run` installs pytest and calls it.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; `bme` is the top |
+| tb/ | the self-checking testbench |
+| model/ | the reference model and the case generator |
+| tests/ | generated bench cases and the model's tests |
+| constraints/ | SDC for the modes `func`, `ring`, `shift`, and the flow's own |
+| flow/ | OpenROAD-flow-scripts settings and our hooks |
+| scripts/ | checks of our own |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, integration notes, review, verification |
+| runs/ | run table and records |
