@@ -14,8 +14,10 @@ Shifting
 
 With ``scan_en`` high, every chain moves one bit per rising edge of its
 clock, from ``scan_in[k]`` to ``scan_out[k]``. Clock gates are open in shift
-because their test enable is ``scan_en``. The resets must be held inactive,
-since the reset synchronizers are on the chains.
+because their test enable is ``scan_en``. No flop has an asynchronous reset,
+so the reset pins do not disturb a shift. The reset synchronizers are on the
+chains, though, so the internal resets follow the shifted data until the
+next reset at the pins.
 
 The ASAP7 scan flop (SDFHx1) has only a QN output, and each scan input takes
 the QN of the flop before it, so the data is inverted at every hop. A bit
@@ -132,9 +134,10 @@ clock edge, so a clock that arrives late through buffers and gates in the
 same time step still samples the old data. A clock gate passes ``CLK`` while
 its latch holds ``ENA | SE``, with the latch open while ``CLK`` is low. SRAM
 outputs are unknown. Cells that cannot reach the SI, SE or clock pin of a
-scan flop, or ``scan_out``, are left out. On the placed database this kept
-8,800 of 56,869 cells. The D pins that they fed then float, so an unknown
-value reaches a chain unless the scan mux blocks it.
+scan flop, or ``scan_out``, are left out. On the placed database of run
+scan_insertion this kept 8,800 of 56,869 cells. The D pins that they fed
+then float, so an unknown value reaches a chain unless the scan mux blocks
+it.
 
 The testbench drives ``clk`` and ``ring_clk_in`` from one 100 MHz clock, holds
 ``scan_en``, ``rst_n`` and ``rst_ring_n`` at 1 and every other input at 0, and

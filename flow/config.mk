@@ -47,6 +47,9 @@ $(WORK_HOME)/results/asap7/bme/base/2_1_floorplan.odb: $(BME_PLAN).mk $(BME_PLAN
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(BME_SCRIPTS)/place_supplies.tcl
+# Scan flops replace every flop after the floorplan; the 16 chains are stitched
+# by location after global placement, which also reconnects the supplies.
+export POST_FLOORPLAN_TCL = $(BME_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(BME_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BME_SCRIPTS)/place_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(BME_SCRIPTS)/place_supplies.tcl

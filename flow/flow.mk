@@ -20,7 +20,7 @@ BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile 
 
 BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place place-report ci-place check-floorplan-bad flow-clean
+.PHONY: synth floorplan place place-report ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
 
 synth:
 	$(BME_ORFS) synth
@@ -48,6 +48,23 @@ check-floorplan-bad:
 	cd $(BME_ROOT) && PLACED_ODB=$(BME_OBJECTS)/3_3_place_gp_legal.odb BAD_ODB=$(BME_WORK)/bad/3_3_place_gp.odb \
 		$(BME_OPENROAD) tests/cases/floorplan_bad_orientation.tcl
 	! python3 $(BME_ROOT)/scripts/check_floorplan.py $(BME_WORK)/bad/3_3_place_gp.odb $(BME_RESULTS)/1_synth.odb
+
+# Shift through every chain on the final netlist
+scan-check:
+	python3 $(BME_ROOT)/scripts/scan_shift_check.py $(BME_RESULTS)/6_final.odb $(BME_OBJECTS)/scan_chains.tsv --work $(BME_WORK)/scan_check
+
+# The swap, the trace and the shift check each fail on a bad input
+scan-check-bad:
+	mkdir -p $(BME_WORK)/bad
+	cd $(BME_ROOT) && ! SYNTH_ODB=$(BME_RESULTS)/1_synth.odb \
+		$(BME_OPENROAD) tests/cases/scan_plain_flop.tcl > $(BME_WORK)/bad/scan_swap.log 2>&1
+	grep -q "storage cells are not scan flops" $(BME_WORK)/bad/scan_swap.log
+	cd $(BME_ROOT) && ! STITCHED_ODB=$(BME_RESULTS)/3_3_place_gp.odb BROKEN_ODB=$(BME_WORK)/bad/scan_broken.odb OBJECTS_DIR=$(BME_WORK)/bad \
+		$(BME_OPENROAD) tests/cases/scan_broken_chain.tcl > $(BME_WORK)/bad/scan_trace.log 2>&1
+	grep -q "chain 3: 2 scan inputs on one net" $(BME_WORK)/bad/scan_trace.log
+	! python3 $(BME_ROOT)/scripts/scan_shift_check.py $(BME_WORK)/bad/scan_broken.odb $(BME_OBJECTS)/scan_chains.tsv \
+		--work $(BME_WORK)/bad/scan_check > $(BME_WORK)/bad/scan_shift.log
+	grep -q "chain 3 (.*) FAIL" $(BME_WORK)/bad/scan_shift.log
 
 flow-clean:
 	rm -rf $(BME_WORK)/results $(BME_WORK)/logs $(BME_WORK)/reports $(BME_WORK)/objects $(BME_WORK)/bad

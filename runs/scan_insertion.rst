@@ -90,10 +90,12 @@ on the database that tests/cases/scan_broken_chain.tcl breaks (chain 3's
      - fail, chain 3 only
      - not timed
 
-On both broken databases the trace stopped with ``chain 3: 2 scan inputs on
-one net after u_refine.reference0_rows[302]``, and the shift check reported
-27 wrong samples on chain 3, the first at cycle 560 where an unknown value
-was expected::
+On both broken databases the trace stopped with this line::
+
+    scan chains: chain 3: 2 scan inputs on one net after u_refine.reference0_rows\[302\]$_DFF_P_
+
+The shift check reported 27 wrong samples on chain 3, the first at cycle 560,
+where an unknown value was expected::
 
     scan shift: chain 3 (561 flops) FAIL, 27 wrong samples: cycle 560 gave 1, expected x; ...
     SCAN SHIFT FAIL
@@ -128,3 +130,13 @@ Routing, the final netlist and sign-off were not run, so the shift check has
 not been run on 6_final.odb. Shift timing (sign-off's ``shift`` mode),
 crossings in the ``shift`` mode, capture with ``scan_en`` low and fault
 coverage were not checked.
+
+Fix that followed
+-----------------
+
+The swap raised the starting utilization from 53.7% to 56%, because the
+outline was sized from the synthesized flops. plan.tcl now sizes each flop as
+its scan twin, which gives a 250.56 x 125.28 um die at 53.9% for the same
+netlist. The hold misses on the chains' first inputs come from timing
+``scan_in`` against an ideal clock after the tree; the clock-tree hooks source
+the constraints again once the tree is built.

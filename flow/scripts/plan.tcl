@@ -23,6 +23,15 @@ set sram_width 0.0
 set flop_area [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+
+  # Flops are swapped for their scan twins after the floorplan, so they are
+  # sized as the twin here to keep the starting utilization at the goal.
+  if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set twin [[ord::get_db] findMaster "SDFHx${drive}_ASAP7_75t_${vt}"]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
