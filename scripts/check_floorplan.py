@@ -61,7 +61,20 @@ macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 ratio = die.dx() / die.dy()
 check(abs(ratio - 2.0) < 0.01, f"outline {die.dx() / um:.2f} x {die.dy() / um:.2f} um, {ratio:.3f}:1 (2:1)")
 
-start_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in synth.getInsts())
+
+
+def start_master(master):
+    # Flops enter placement as their scan twins, as the outline is sized
+    match = re.fullmatch(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)", master.getName())
+    if match:
+        twin = synth.getDb().findMaster(f"SDFHx{match[1]}_ASAP7_75t_{match[2]}")
+        if twin:
+            return twin
+    return master
+
+
+start_area = sum(start_master(inst.getMaster()).getWidth() * start_master(inst.getMaster()).getHeight()
+                 for inst in synth.getInsts())
 utilization = 100 * start_area / (core.dx() * core.dy())
 check(53.0 <= utilization <= 55.0, f"starting utilization {utilization:.1f}% (54%, within one point)")
 
