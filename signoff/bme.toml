@@ -6,6 +6,12 @@ synth = "build/flow/results/asap7/bme/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/bme/base/6_final.odb"
 gds = "build/flow/results/asap7/bme/base/6_final.gds"
 
+# Bumps of the chip: 16 um pads on a 50 um grid for each rail
+[power]
+# Written by scripts/power_sources.py from the floorplan database
+sources.VDD = [["M9", 30.960, 17.000], ["M9", 30.960, 21.000], ["M9", 30.960, 25.000], ["M9", 30.960, 29.000], ["M9", 30.960, 33.000], ["M9", 30.960, 67.000], ["M9", 30.960, 71.000], ["M9", 30.960, 75.000], ["M9", 30.960, 79.000], ["M9", 30.960, 83.000], ["M9", 30.960, 117.000], ["M9", 30.960, 121.000], ["M9", 30.960, 125.000], ["M9", 74.160, 17.000], ["M9", 74.160, 21.000], ["M9", 74.160, 25.000], ["M9", 74.160, 29.000], ["M9", 74.160, 33.000], ["M9", 74.160, 67.000], ["M9", 74.160, 71.000], ["M9", 74.160, 75.000], ["M9", 74.160, 79.000], ["M9", 74.160, 83.000], ["M9", 74.160, 117.000], ["M9", 74.160, 121.000], ["M9", 74.160, 125.000], ["M9", 117.360, 17.000], ["M9", 117.360, 21.000], ["M9", 117.360, 25.000], ["M9", 117.360, 29.000], ["M9", 117.360, 33.000], ["M9", 117.360, 67.000], ["M9", 117.360, 71.000], ["M9", 117.360, 75.000], ["M9", 117.360, 79.000], ["M9", 117.360, 83.000], ["M9", 117.360, 117.000], ["M9", 117.360, 121.000], ["M9", 117.360, 125.000], ["M9", 182.160, 17.000], ["M9", 182.160, 21.000], ["M9", 182.160, 25.000], ["M9", 182.160, 29.000], ["M9", 182.160, 33.000], ["M9", 182.160, 67.000], ["M9", 182.160, 71.000], ["M9", 182.160, 75.000], ["M9", 182.160, 79.000], ["M9", 182.160, 83.000], ["M9", 182.160, 117.000], ["M9", 182.160, 121.000], ["M9", 182.160, 125.000], ["M9", 225.360, 17.000], ["M9", 225.360, 21.000], ["M9", 225.360, 25.000], ["M9", 225.360, 29.000], ["M9", 225.360, 33.000], ["M9", 225.360, 67.000], ["M9", 225.360, 71.000], ["M9", 225.360, 75.000], ["M9", 225.360, 79.000], ["M9", 225.360, 83.000], ["M9", 225.360, 117.000], ["M9", 225.360, 121.000], ["M9", 225.360, 125.000]]
+sources.VSS = [["M9", 49.360, 42.000], ["M9", 49.360, 46.000], ["M9", 49.360, 50.000], ["M9", 49.360, 54.000], ["M9", 49.360, 58.000], ["M9", 49.360, 92.000], ["M9", 49.360, 96.000], ["M9", 49.360, 100.000], ["M9", 49.360, 104.000], ["M9", 49.360, 108.000], ["M9", 92.560, 42.000], ["M9", 92.560, 46.000], ["M9", 92.560, 50.000], ["M9", 92.560, 54.000], ["M9", 92.560, 58.000], ["M9", 92.560, 92.000], ["M9", 92.560, 96.000], ["M9", 92.560, 100.000], ["M9", 92.560, 104.000], ["M9", 92.560, 108.000], ["M9", 157.360, 42.000], ["M9", 157.360, 46.000], ["M9", 157.360, 50.000], ["M9", 157.360, 54.000], ["M9", 157.360, 58.000], ["M9", 157.360, 92.000], ["M9", 157.360, 96.000], ["M9", 157.360, 100.000], ["M9", 157.360, 104.000], ["M9", 157.360, 108.000], ["M9", 200.560, 42.000], ["M9", 200.560, 46.000], ["M9", 200.560, 50.000], ["M9", 200.560, 54.000], ["M9", 200.560, 58.000], ["M9", 200.560, 92.000], ["M9", 200.560, 96.000], ["M9", 200.560, 100.000], ["M9", 200.560, 104.000], ["M9", 200.560, 108.000], ["M9", 243.760, 42.000], ["M9", 243.760, 46.000], ["M9", 243.760, 50.000], ["M9", 243.760, 54.000], ["M9", 243.760, 58.000], ["M9", 243.760, 92.000], ["M9", 243.760, 96.000], ["M9", 243.760, 100.000], ["M9", 243.760, 104.000], ["M9", 243.760, 108.000]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bme_func.sdc"]
