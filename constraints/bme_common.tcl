@@ -10,10 +10,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set core_inputs [get_ports [list rst_n blk_valid blk_first blk_data* win_pix_valid win_pix_addr* win_pix_data* \
+set core_inputs [get_ports [list blk_valid blk_first blk_data* win_pix_valid win_pix_addr* win_pix_data* \
     win_hash_valid win_hash_data* scan_en {*}$core_scan_in]]
 set core_outputs [get_ports [list win_pix_ready win_hash_ready res_valid res_data* {*}$core_scan_out]]
-set ring_inputs [get_ports {rst_ring_n scan_in[15]}]
+set ring_inputs [get_ports {scan_in[15]}]
 set ring_outputs [get_ports {scan_out[15]}]
 set ring_link_inputs [get_ports {ring_valid_in ring_data_in*}]
 set ring_link_outputs [get_ports {ring_valid_out ring_data_out*}]
@@ -45,6 +45,13 @@ set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# Reset pins
+# Both resets are asynchronous at the pin and enter two-flop synchronizers
+# (rst_n also gates the acknowledge ahead of the ring's synchronizer), so they
+# get a bound instead of a port budget, with hold cut.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 
 # Core ports, against the core clock's mean arrival
 set core_clock [at_mean_arrival clk]

@@ -11,3 +11,9 @@ set core_output_delay 400
 set link_delay 4000
 set link_at_pin 1
 source constraints/bme_common.tcl
+
+# Scan enable
+# scan_en reaches every scan flop. Sign-off holds it at 0 in func and ring and
+# times it at 10 ns in shift, so the flow drops only its setup check here and
+# keeps the hold check that the shift paths need for repair.
+set_false_path -setup -from [get_ports scan_en]

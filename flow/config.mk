@@ -53,3 +53,17 @@ export POST_FLOORPLAN_TCL = $(BME_SCRIPTS)/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(BME_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(BME_SCRIPTS)/place_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(BME_SCRIPTS)/place_supplies.tcl
+
+# Clock tree
+# Our trunk and the SRAM clock pins are set around the tree builder's own
+# balanced tree; the constraints are read again once the tree is built.
+export PRE_CTS_TCL = $(BME_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(BME_SCRIPTS)/post_cts.tcl
+export BME_FLOW_SDC := $(BME_ROOT)/constraints/bme_flow.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx16f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 40 -sink_clustering_max_diameter 50
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(BME_SCRIPTS)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(BME_SCRIPTS)/final_timing.tcl

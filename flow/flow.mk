@@ -20,7 +20,7 @@ BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile 
 
 BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place place-report ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
+.PHONY: synth floorplan place cts route final place-report ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
 
 synth:
 	$(BME_ORFS) synth
@@ -32,6 +32,17 @@ floorplan: synth
 
 place: floorplan
 	$(BME_ORFS) place
+
+cts: place
+	$(BME_ORFS) cts
+
+route: cts
+	$(BME_ORFS) route
+
+final: route
+	$(BME_ORFS) finish
+	klayout -zz -rd gds=$(BME_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd out=$(BME_WORK)/route.png -r $(BME_FLOW_DIR)/scripts/final_image.py
 
 place-report: place
 	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report
