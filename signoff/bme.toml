@@ -1,10 +1,14 @@
 include = "signoff/bme.limits.toml"
 design = "design.json"
 
+# The flow's build folder under build/; -D work=NAME judges another build of the same flow
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/asap7/bme/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bme/base/6_final.odb"
-gds = "build/flow/results/asap7/bme/base/6_final.gds"
+synth = "build/$work/results/asap7/bme/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/bme/base/6_final.odb"
+gds = "build/$work/results/asap7/bme/base/6_final.gds"
 
 # Bumps of the chip: 16 um pads on a 50 um grid for each rail
 [power]
