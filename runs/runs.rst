@@ -35,3 +35,21 @@ the fast corner. A dash is a figure the run did not reach.
      - 0 (trial global route)
      - \-
      - 6,984 cells + 8,427 macros
+   * - scan_insertion
+     - 1f57004
+     - clock tree (stock)
+     - \-
+     - \-
+     - -485 (scan inputs after the tree)
+     - \-
+     - \-
+     - 17,220 with macros
+   * - route_first
+     - 75bf523
+     - global route
+     - -54.6
+     - -75.7
+     - +10.1
+     - 0
+     - \-
+     - +4.3% after the tree
