@@ -39,4 +39,5 @@ ci-early: ci-place
 ci: model-test cases-check reset-xcheck ci-signoff ci-early
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk

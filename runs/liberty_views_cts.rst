@@ -4,10 +4,12 @@ Hand-off views and the Liberty check on the clock-tree database
 No routed database existed when the views flow was written, so we built the
 views from the clock-tree database of the current routing run
 (``4_cts.odb``, after the post-CTS repair, whose own log gives
-``wns max -79.41`` and ``worst slack min 9.19``). It has scan and a built
-tree, but no wires, so parasitics were estimated from placement and written
-out as the SPEF of each corner. Every figure below rests on those estimates
-and on the typical-only SRAM view, so all of them are estimates. Four threads
+``wns max -79.41`` and ``worst slack min 9.19``), with the constraints and
+views scripts of commit 07d9502 and the check scripts that land with this
+record. The database has scan and a built tree but no
+wires, so parasitics were estimated from placement and written out as the
+SPEF of each corner. Every figure below rests on those estimates and on the
+typical-only SRAM view, so all of them are estimates. Four threads
 throughout::
 
     V=build/views
@@ -26,16 +28,21 @@ itself was not run.
    * - step
      - time
    * - three models and SPEF, one openroad session a corner
-     - 178 s
+     - 187 s
    * - LEF abstract, netlist, three mode SDC files, pin order
-     - 97 s
-   * - ``liberty-check``, three corners (flat sessions 84 to 95 s, model sessions 9 to 14 s)
-     - 305 s
+     - 66 s
+   * - ``liberty-check``, three corners (flat sessions 71 to 82 s, model sessions 7 to 8 s)
+     - 257 s
    * - ``liberty-check-bad``, SS only
-     - 112 s
+     - 87 s
 
 The abstract has 33 VDD and 36 VSS pin shapes, all on M9, and the 465 signal
-pins on M4 (437) and M5 (28).
+pins on M4 (437) and M5 (28). Reading the estimated SPEF gives 12 warnings
+such as ``pin clk_trunk_0:1 not found``: the clock trunk's buffers and their
+nets share the names ``clk_trunk_N``, so the SPEF reader takes the trunk
+wires' nodes for instance pins. Both the model and the check read the same
+SPEF, so the comparison is not affected, but the trunk wires are timed
+without those nodes.
 
 What the first models showed
 ----------------------------
@@ -53,8 +60,11 @@ the arcs came from ``ring_clk_in``, but each edge arc also carried a table
 for the wrong output edge (596 ps where the right one is 141 ps, and -4996 ps
 on the falling edge). flow/scripts/views_forward.tcl now keeps the right
 table of each edge and writes them as one combinational arc, which the
-chip's timer can pass the clock through to the next copy. The check then
-compared all four edges (below).
+chip's timer can pass the clock through to the next copy.
+
+The reset pins now carry a bound with hold cut instead of a port budget. The
+models follow the constraints, so both resets have setup arcs only, and the
+check applies the same exceptions to the layout.
 
 Results
 -------
@@ -74,8 +84,8 @@ the count over the limit:
      - -12.6 ps, 32 over
      - -9.9 ps, 0 over
      - -7.5 ps, 0 over
-   * - input hold (556 arcs)
-     - +11.8 ps, 20 over
+   * - input hold (550 arcs)
+     - +11.8 ps, 18 over
      - +9.3 ps, 0 over
      - +7.2 ps, 0 over
    * - clock to output, late (320 arcs)
@@ -95,7 +105,7 @@ at SS). The misses have three causes.
   and 7 ps at FF. The model gives ``ring_clk_in`` a lumped capacitance,
   while in the layout the driver sees the wire to the first tree buffer. A
   probe at SS with ideal clock edges at both clock pins (data inputs still on
-  BUFx4) brought setup and hold on the ring clock within 5.5 ps.
+  BUFx4) brought setup and hold on both clocks within 5.7 ps.
 * The late clock to output is 3 to 11 ps high on ``clk`` and 10 to 21 ps on
   the ring clock. write_timing_model times the path with no load on the port
   and adds the port driver's table for the load, and in the probe with ideal
@@ -105,9 +115,8 @@ at SS). The misses have three causes.
   36 ps below the model at SS on nine outputs in ten (16 to 22 ps at FF), 41
   to 49 ps on some ``scan_out`` bits, and 74 to 104 ps on ``win_hash_ready``
   and ``win_pix_ready``, which are registers ANDed with the synchronized
-  reset.
-  An early model of each corner, read with ``read_liberty -min``, would carry
-  it. We have not written one.
+  reset. An early model of each corner, read with ``read_liberty -min``,
+  would carry it. We have not written one.
 
 Shown to fail
 -------------
