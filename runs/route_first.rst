@@ -136,3 +136,31 @@ Detailed route, fill, the final report and the GDS had not finished when this
 record was written, so there is no DRC count, extracted timing, layout
 picture or sign-off run from this database yet. The clock figures above rest
 on placement estimates, and the typical-corner clock slew was not measured.
+
+Detailed route
+--------------
+
+Detailed routing of ``5_1_grt.odb`` started on eight threads with the same
+settings. Its first pass ended with 15,524 violations::
+
+    [INFO DRT-0199]   Number of violations = 15524.
+
+It had not converged when this record was written, so there is no routed
+database, DRC count, GDS or sign-off run from this run yet.
+
+The same clock-tree settings, now in flow/config.mk, were run once more from
+synthesis in build/flow (commit 3bcf619, with the reset bound and the
+scan_en setup cut in the committed constraints). Its tree, measured by
+scripts/clock_check.tcl on ``4_cts.odb`` with estimated parasitics::
+
+    clock_check: 8419 clock pins of clk, 8 of them SRAMs, behind 901 buffers and inverters
+    clock_check: buffer levels 7 to 12
+    clock_check: FAIL insertion delay 524.7 ps (at most 350)
+    clock_check: FAIL skew 206.6 ps (at most 80), 154.9 ps between late arrivals alone
+
+The tree builder balances every branch to the deepest gated branch, the load
+gate of the refinement array with about 2,400 sinks and 214 ps below the
+gate, so the whole tree carries its depth. Splitting that gate by row group
+in the RTL, so that no gate drives more than a few hundred flops, is the next
+change for the tree; it was not made in this run. That run was stopped during
+global route to free the cores for the detailed route above.
