@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/bme.toml
 THREADS ?= 8
 PYTHON ?= python3
 
-.PHONY: help cases cases-check model-test bench ci ci-signoff ci-early signoff record views clean
+.PHONY: help cases cases-check model-test bench ci ci-signoff ci-early signoff record
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -37,6 +37,15 @@ ci-early: ci-place
 
 # The test command of the README
 ci: model-test cases-check reset-xcheck ci-signoff ci-early
+
+# Full rebuild and sign-off: the flow to GDS, the views, our own checks, then the whole run
+signoff: final views
+	$(MAKE) --no-print-directory checks scan-check liberty-check
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bme
+
+# The same whole run, writing its figures to runs/signoff.csv
+record: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/bme
 
 include flow/flow.mk
 include flow/views.mk
