@@ -105,7 +105,7 @@ for {set k 0} {$k < $segments} {incr k} {
 set net $clock_net
 set index 0
 foreach point $points {
-  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$index]
   lassign $point x y
   $buffer setLocation [expr {$x - [$trunk_master getWidth] / 2}] [expr {$y - [$trunk_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
