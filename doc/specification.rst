@@ -373,10 +373,13 @@ rail).
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-The macros cover 4 x (16.72 x 84) + 4 x (16.72 x 42) = 8,427 um2. With about
-9,000 um2 of standard cells the core is about 32,300 um2 at 54%, or about
-254 x 127 um, which leaves a band of about 43 um south of the 84 um macro
-columns.
+The macros cover 4 x (16.72 x 84) + 4 x (16.72 x 42) = 8,427 um2. The first
+synthesis at five columns gave 7,615 um2 of standard cells once every flop is
+counted as its scan twin, so the core is 246.24 x 120.96 um at 53.9% (the die
+height snaps to a 2.16 um grid) inside a 250.56 x 125.28 um die. That leaves a
+band of about 37 um south of the 84 um macro columns, and about 57 um of core
+east of them for the refinement array and the cost stage. These are the
+figures proposed for the outline at RTL freeze.
 
 A core cycle is 889 ps. Setup uncertainty takes 27 ps and a 5% derate about
 40 ps of a full path, which leaves about 820 ps of clock-to-output, logic,
