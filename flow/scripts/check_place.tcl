@@ -1,6 +1,7 @@
 # CI gate on the globally placed bme: constraints, SRAMs and supplies
 # Seen to fail on the stock flow's global placement, whose repair buffers had
-# no supply net, and on a flow SDC with a port pattern that matched nothing.
+# no supply net, on a flow SDC with a port pattern that matched nothing, and
+# on constraints whose resets had neither an input delay nor a bound.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -29,8 +30,21 @@ foreach clock [all_clocks] {
   }
 }
 estimate_parasitics -placement
+
+# Asynchronous inputs carry a set_max_delay bound instead of an input delay,
+# so such a port and the endpoints that it reaches under that bound count as
+# constrained.
+set bounded {}
+foreach port [all_inputs] {
+  foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+    if {[$path_end is_path_delay]} {
+      lappend bounded [get_full_name $port] [get_full_name [[$path_end path] pin]]
+    }
+  }
+}
+
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-  set objects [lmap object [lrange $error 1 end] {expr {$object in $clock_ports ? [continue] : $object}}]
+  set objects [lmap object [lrange $error 1 end] {expr {$object in $clock_ports || $object in $bounded ? [continue] : $object}}]
   if {[llength $objects]} {
     lappend failures "timing: [lindex $error 0] [lrange $objects 0 4]"
   }
