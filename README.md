@@ -74,7 +74,8 @@ runs the model's tests, checks that tests/cases is what the generator writes,
 the four-state reset check, `signoff run signoff/bme.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its floorplan check, and `signoff run --early` on the placed database.
-`.ci/run` installs pytest and calls it.
+`.ci/run` installs pytest and calls it. It takes about 30 minutes on eight
+threads, most of it synthesis and global placement.
 
 ## Layout of the repository
 
