@@ -145,8 +145,17 @@ settings. Its first pass ended with 15,524 violations::
 
     [INFO DRT-0199]   Number of violations = 15524.
 
-It had not converged when this record was written, so there is no routed
-database, DRC count, GDS or sign-off run from this run yet.
+The violations fell over the following passes, then stalled at two::
+
+    iteration   0      1     2    3   4   5   6   7 to 26
+    violations  15524  1768  857  13  10  9   9   2
+
+The router was still working on the last two markers at iteration 27, about
+two hours after it started, when the session ended, so no routed database,
+GDS or sign-off run came out of this run. The two markers were not located.
+The first pass took about 25 minutes alone, with the cores shared; the next
+run should save the database at a fixed end iteration and clear the last
+markers by an ECO on the routed database instead of waiting for the router.
 
 The same clock-tree settings, now in flow/config.mk, were run once more from
 synthesis in build/flow (commit 3bcf619, with the reset bound and the

@@ -46,10 +46,10 @@ the fast corner. A dash is a figure the run did not reach.
      - 17,220 with macros
    * - route_first
      - 75bf523
-     - global route
-     - -54.6
-     - -75.7
-     - +10.1
+     - detailed route, not finished
+     - -54.6 (global route)
+     - -75.7 (global route)
+     - +10.1 (global route)
      - 0
-     - \-
+     - 2 router markers at iteration 27
      - +4.3% after the tree
