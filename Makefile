@@ -39,9 +39,14 @@ ci-early: ci-place
 ci: model-test cases-check reset-xcheck ci-signoff ci-early
 
 # Full rebuild and sign-off: the flow to GDS, the views, our own checks, then the whole run
+# Every part runs whatever an earlier one gave, and make fails if any failed.
 signoff: final views
-	$(MAKE) --no-print-directory checks scan-check liberty-check
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bme
+	@status=0; \
+	for target in checks scan-check liberty-check; do \
+		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bme || status=1; \
+	exit $$status
 
 # The same whole run, writing its figures to runs/signoff.csv
 record: final views

@@ -37,9 +37,11 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set parasitics "extracted, $::env(CHECK_SPEF)"
 } else {
+  # Clock nets are routed on M5 to M7, as the flow estimates them.
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 
 # Clock network

@@ -32,17 +32,20 @@ if {[llength $::bme_sram_clocks] != 8} {
 # The RTL instantiates ICGx1, whose output takes about 120 ps to slew into
 # the root of a gated tree at the slow corner. Every gate is taken to ICGx4,
 # which has the same pins. ICG cells are dont_use, so repair leaves them.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set gate_master [$db findMaster $::env(BME_CLOCK_GATE)]
+if {$gate_master eq "NULL"} {
+  error "cts: no cell $::env(BME_CLOCK_GATE)"
+}
 set gates 0
 foreach inst [$block getInsts] {
   if {[string match ICGx1_* [[$inst getMaster] getName]]} {
     if {![$inst swapMaster $gate_master]} {
-      error "cts: cannot resize [$inst getName] to ICGx4"
+      error "cts: cannot resize [$inst getName] to $::env(BME_CLOCK_GATE)"
     }
     incr gates
   }
 }
-puts "cts: $gates clock gates resized to ICGx4"
+puts "cts: $gates clock gates resized to $::env(BME_CLOCK_GATE)"
 
 # Sink centroid
 set clock_net [[$block findBTerm clk] getNet]
@@ -80,7 +83,10 @@ set corners [list [list $west_x $pin_y] [list $west_x $band_y] [list $sink_x $ba
 # near the sink centroid.
 # BUFx24 is kept out of the tree builder's own list, or it would take the
 # trunk nets for finished trees and skip them (CTS-0105).
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+set trunk_master [$db findMaster $::env(BME_TRUNK_BUFFER)]
+if {$trunk_master eq "NULL"} {
+  error "cts: no cell $::env(BME_TRUNK_BUFFER)"
+}
 set path_length 0
 foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
   set path_length [expr {$path_length + abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]

@@ -36,13 +36,16 @@ proc find_sram {srams wrapper} {
   return [lindex $found 0]
 }
 
+# Stacked SRAMs stand one halo apart. Abutted, the router could not reach the
+# lowest read-data pin of the upper SRAM, whose M4 pin lies 0.048 um above its
+# bottom edge, without breaking M4 spacing to the lower SRAM's obstruction.
 set placed 0
 dict for {column wrappers} $members {
   lassign [dict get $bme_plan(columns) $column] x orient
-  set y $core_top
+  set y [expr {$core_top + $bme_plan(halo)}]
   foreach wrapper $wrappers {
     set inst [find_sram $srams $wrapper]
-    set y [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}]
+    set y [expr {$y - $bme_plan(halo) - double([[$inst getMaster] getHeight]) / $dbu}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus LOCKED
     lassign [$inst getLocation] placed_x placed_y

@@ -73,6 +73,10 @@ foreach item $::bme_sram_clocks {
     [expr {$best_distance / double([$block getDefUnits])}]]
 }
 
+# Tree balance, on the constraints from placement
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Constraints with the built tree
 # SDC_FILE is gone by this step, so the flow SDC comes in under its own name.
 # Port budgets then refer to the registers' mean arrival.
