@@ -23,7 +23,10 @@ Clocks and resets
 -----------------
 
 * ``clk`` enters mid-west and must run at 1.125 GHz or slower. Its insertion
-  delay inside the block is at most 350 ps.
+  delay inside the block is at most 350 ps. The tree is built of SLVT cells
+  (clock gates, trunk and tree buffers), and the eight SRAM clock pins hang
+  on the register tree, so the SRAMs are clocked with the flops around them.
+  The README gives the insertion delay and skew of the current layout.
 * ``ring_clk_in`` (10 ns or slower) is forwarded on ``ring_clk_out`` to the
   next copy, with the ring data registered once per copy. Budgets of 4 ns on
   the ring ports count from the ring clock pins of each copy.
@@ -42,6 +45,32 @@ counted from the mean clock arrival at the block's registers; ring ports
 4 ns; every port 4 ns in scan shift. The readies are registers ANDed with the
 synchronized reset, and ``res_valid``/``res_data`` come straight from
 registers.
+
+Timing models
+-------------
+
+Each corner has a late and an early Liberty model of the block,
+``bme_SS.lib`` and ``bme_SS_early.lib``, and the same for TT and FF. The chip
+reads the pair as the late and the early library of that corner, for example
+in OpenSTA::
+
+    read_liberty -max bme_SS.lib
+    read_liberty -min bme_SS_early.lib
+
+The two models have the same arcs and differ only in their clock-to-output
+tables. The late model gives the latest arrival at each output, for setup at
+the receivers, and the early model the earliest, for hold. A top that reads
+the late model alone overstates the hold margin at the receivers, by up to
+140 ps on ``win_hash_ready`` at SS (run liberty_views_route).
+
+Every arc of a clock is a table over the slew at the clock pin, and setup and
+hold are also tables over the slew at the data pin, from 5 to 320 ps. The
+clock-to-output tables run over the load from 1.44 to 92.16 fF. The models
+have no input driver and no output load, so the chip times its own drivers
+and wires. Note that ``ring_clk_in`` drives a wire of about 120 um inside the
+block, which the model gives as one lumped capacitance of 22 fF. A weak
+driver's delay into it is overstated, so the ring-clock arcs lie late by
+about 12 ps at SS with a BUFx4 driver.
 
 Upstream rules
 --------------

@@ -20,14 +20,20 @@ else:
 view.load_layer_props(lyp)
 view.max_hier()
 
-# Metals M2 and up
-# Cells, fill and the lower layers turn the picture grey at this size.
-shown = {f"M{index}" for index in range(2, 10)}
+# Signal metals M2 to M7
+# Cells, fill and the lower layers turn the picture grey at this size, and the
+# kit's pastel colors vanish on white, so each metal gets a strong color.
+colors = {"M2": 0x1f77b4, "M3": 0x2ca02c, "M4": 0xd62728, "M5": 0xff7f0e, "M6": 0x9467bd, "M7": 0x17becf}
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     words = properties.name.split()
-    properties.visible = len(words) >= 2 and words[-2] in shown and words[-1] == "drawing"
+    metal = words[-2] if len(words) >= 2 else ""
+    properties.visible = metal in colors and words[-1] == "drawing"
+    if properties.visible:
+        properties.fill_color = colors[metal]
+        properties.frame_color = colors[metal]
+        properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
 
