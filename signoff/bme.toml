@@ -1,14 +1,16 @@
 include = "signoff/bme.limits.toml"
 design = "design.json"
 
-# The flow's build folder under build/; -D work=NAME judges another build of the same flow
+# The flow's build folder under build/ and the variant signed, the timing ECO's;
+# -D work=NAME or -D variant=base judges another build or the database before the ECO
 [vars]
 work = "flow"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/asap7/bme/base/1_2_yosys.v"
-odb = "build/$work/results/asap7/bme/base/6_final.odb"
-gds = "build/$work/results/asap7/bme/base/6_final.gds"
+odb = "build/$work/results/asap7/bme/$variant/6_final.odb"
+gds = "build/$work/results/asap7/bme/$variant/6_final.gds"
 
 # Bumps of the chip: 16 um pads on a 50 um grid for each rail
 [power]
@@ -40,6 +42,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and the 16 chains are inserted by the flow after synthesis"
+
+# Length registers of the cost stage
+# code_length gives odd lengths only, so synthesis drops the constant low bit
+# of every length register. The final netlist also has a register
+# u_cost.fixed_length[0], which has no partner in the RTL.
+[[retimed]]
+registers = ["u_cost.column_length*", "u_cost.row_length*", "u_cost.fixed_length_x*", "u_cost.fixed_length_y*"]
+reason = "synthesis removes the constant low bit of the code-length registers"
 
 # Lambda crossing
 [[crossing]]
