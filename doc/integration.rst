@@ -61,16 +61,16 @@ The two models have the same arcs and differ only in their clock-to-output
 tables. The late model gives the latest arrival at each output, for setup at
 the receivers, and the early model the earliest, for hold. A top that reads
 the late model alone overstates the hold margin at the receivers, by up to
-140 ps on ``win_hash_ready`` at SS (run liberty_views_route).
+136 ps on ``win_hash_ready`` at SS (run liberty_views_route).
 
 Every arc of a clock is a table over the slew at the clock pin, and setup and
 hold are also tables over the slew at the data pin, from 5 to 320 ps. The
 clock-to-output tables run over the load from 1.44 to 92.16 fF. The models
 have no input driver and no output load, so the chip times its own drivers
 and wires. Note that ``ring_clk_in`` drives a wire of about 120 um inside the
-block, which the model gives as one lumped capacitance of 22 fF. A weak
-driver's delay into it is overstated, so the ring-clock arcs lie late by
-about 12 ps at SS with a BUFx4 driver.
+block, which the model gives as one lumped capacitance of 16.8 fF. A driver's
+delay into it is overstated, so the ring-clock arcs lie late, by 8 ps at SS
+with a BUFx4 driver and by more with a weaker one.
 
 Upstream rules
 --------------

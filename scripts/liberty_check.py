@@ -49,6 +49,8 @@ def measure(side, corner, libs, args, out):
         command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", TIMING_SCRIPT]
     else:
         environment["LIBERTY_CHECK_MODEL"] = args.model.get(corner, os.path.join(args.views, f"bme_{corner}.lib"))
+        environment["LIBERTY_CHECK_MODEL_EARLY"] = args.early_model.get(
+            corner, os.path.join(args.views, f"bme_{corner}_early.lib"))
         command = ["sta", "-no_init", "-no_splash", "-exit", TIMING_SCRIPT]
 
     log = out.replace(".tsv", ".log")
@@ -163,9 +165,12 @@ def main():
     parser.add_argument("--corner", nargs=2, action="append", required=True, metavar=("NAME", "LIBS"),
                         help="corner name and its libraries, space separated")
     parser.add_argument("--odb", required=True, help="the layout the views were written from")
-    parser.add_argument("--views", required=True, help="folder with bme_CORNER.lib, bme_CORNER.spef and bme_views.sdc")
+    parser.add_argument("--views", required=True,
+                        help="folder with bme_CORNER.lib, bme_CORNER_early.lib, bme_CORNER.spef and bme_views.sdc")
     parser.add_argument("--model", nargs=2, action="append", default=[], metavar=("NAME", "LIB"),
-                        help="another model for a corner, in place of the one in --views")
+                        help="another late model for a corner, in place of the one in --views")
+    parser.add_argument("--early-model", nargs=2, action="append", default=[], metavar=("NAME", "LIB"),
+                        help="another early model for a corner, in place of the one in --views")
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--work", required=True, help="folder for the sessions' tables and logs")
     parser.add_argument("--threads", type=int, default=4)
@@ -173,6 +178,7 @@ def main():
     parser.add_argument("--shown", type=int, default=30, help="arcs over the limit printed for each corner")
     args = parser.parse_args()
     args.model = dict(args.model)
+    args.early_model = dict(args.early_model)
     args.sdc = os.path.join(args.views, "bme_views.sdc")
     os.makedirs(args.work, exist_ok=True)
 

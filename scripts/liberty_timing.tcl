@@ -40,12 +40,17 @@ foreach lib [env_value LIBERTY_CHECK_LIBS] {
 if {$side eq "flat"} {
   read_db [readable [env_value LIBERTY_CHECK_ODB]]
 } elseif {$side eq "model"} {
+  # The late model times setup and the latest arrivals, the early one hold
+  # and the earliest, as a top reads them.
   set model [readable [env_value LIBERTY_CHECK_MODEL]]
-  read_liberty $model
-  set cell [get_lib_cells -quiet */bme]
-  if {[llength $cell] != 1} {
-    fail "$model has no cell bme"
+  set early_model [readable [env_value LIBERTY_CHECK_MODEL_EARLY]]
+  read_liberty -max $model
+  read_liberty -min $early_model
+  set cells [get_lib_cells -quiet */bme]
+  if {[llength $cells] != 2} {
+    fail "$model and $early_model do not hold one cell bme each"
   }
+  set cell [lindex $cells 0]
 
   # The model is placed alone in a wrapper with the same ports, so that it is
   # timed as the chip's timer will see it.
@@ -194,9 +199,7 @@ foreach clock $clocks {
 
 puts "liberty_timing: inputs [expr {[clock seconds] - $started}] s"
 
-# Clock to output
-# The late and the early arrival are both kept, because the model gives one
-# delay for both.
+# Clock to output, latest and earliest
 foreach clock $clocks {
   set clock_name [get_name $clock]
   set_output_delay 0 -clock $clock [get_ports $outputs]

@@ -41,17 +41,20 @@ set channel [open $model]
 set text [read $channel]
 close $channel
 
-# Shifted setup
+# Shifted setup, every point of the table
 lassign [find_arc $text {blk_data[0]} clk setup_rising] start end
 set group [string range $text $start $end]
-if {![regexp -indices {rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)} $group -> value]} {
-  fail "no scalar rise_constraint in the setup arc of blk_data\[0\]"
+if {![regexp -indices {rise_constraint\(\w+\) \{[^\}]*?values\(([^;]*)\);} $group -> values]} {
+  fail "no rise_constraint in the setup arc of blk_data\[0\]"
 }
-set old [string range $group {*}$value]
-set new [format %.5f [expr {$old + 20.0}]]
-set group [string replace $group {*}$value $new]
+set table [string range $group {*}$values]
+set numbers [regexp -all -indices -inline {[-0-9.]+} $table]
+foreach number [lreverse $numbers] {
+  set table [string replace $table {*}$number [format %.5f [expr {[string range $table {*}$number] + 20.0}]]]
+}
+set group [string replace $group {*}$values $table]
 set text [string replace $text $start $end $group]
-puts "liberty_broken_arcs: blk_data\[0\] setup to clk, rising input, $old -> $new ps"
+puts "liberty_broken_arcs: blk_data\[0\] setup to clk, rising input, [llength $numbers] points 20 ps later"
 
 # Removed hold
 lassign [find_arc $text {blk_data[1]} clk hold_rising] start end
