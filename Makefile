@@ -40,7 +40,7 @@ ci: model-test cases-check reset-xcheck ci-signoff ci-early
 
 # Full rebuild and sign-off: the flow to GDS, the views, our own checks, then the whole run
 # Every part runs whatever an earlier one gave, and make fails if any failed.
-signoff: final views
+signoff: eco views
 	@status=0; \
 	for target in checks scan-check liberty-check; do \
 		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
@@ -49,8 +49,16 @@ signoff: final views
 	exit $$status
 
 # The same whole run, writing its figures to runs/signoff.csv
-record: final views
+record: eco views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/bme
+
+# The signed database is the timing ECO's, the eco variant of the flow
+SIGNED_RESULTS = $(CURDIR)/build/flow/results/asap7/bme/eco
+VIEWS_RESULTS = $(SIGNED_RESULTS)
+CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
+CHECK_SPEF = $(SIGNED_RESULTS)/6_final.spef
+SCAN_CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
+export CHECK_ODB CHECK_SPEF
 
 include flow/flow.mk
 include flow/views.mk

@@ -78,6 +78,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export DETAILED_ROUTE_END_ITERATION = 20
 export POST_DETAIL_ROUTE_TCL = $(BME_SCRIPTS)/route_eco.tcl
 
+# Timing ECO on the routed database
+# Sign-off read 6 ps less hold slack than the flow's last repair at FF, so the
+# ECO keeps a margin of its own.
+export BME_ECO_HOLD_MARGIN = 5
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(BME_SCRIPTS)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(BME_SCRIPTS)/final_timing.tcl

@@ -20,7 +20,7 @@ BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile 
 
 BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final place-report ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
+.PHONY: synth floorplan place cts route final eco place-report ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
 
 synth:
 	$(BME_ORFS) synth
@@ -44,6 +44,23 @@ final: route
 	klayout -zz -rd gds=$(BME_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd out=$(BME_WORK)/route.png -r $(BME_FLOW_DIR)/scripts/final_image.py
 
+# Timing ECO on the routed database, in a variant of its own
+# The routed database and its extracted SPEF are copied in, repaired by
+# eco_timing.tcl, and the stock finish and GDS steps run on the result.
+BME_ECO_RESULTS = $(BME_WORK)/results/asap7/bme/eco
+
+eco: final
+	mkdir -p $(BME_ECO_RESULTS)
+	cp $(BME_RESULTS)/5_route.odb $(BME_ECO_RESULTS)/5_0_routed.odb
+	cp $(BME_RESULTS)/5_route.sdc $(BME_ECO_RESULTS)/5_0_routed.sdc
+	cp $(BME_RESULTS)/6_final.spef $(BME_ECO_RESULTS)/5_0_routed.spef
+	cp $(BME_RESULTS)/5_route.sdc $(BME_ECO_RESULTS)/5_route.sdc
+	$(BME_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(BME_ORFS) FLOW_VARIANT=eco do-finish
+	$(BME_ORFS) FLOW_VARIANT=eco do-gds
+	klayout -zz -rd gds=$(BME_ECO_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd out=$(BME_WORK)/route_eco.png -r $(BME_FLOW_DIR)/scripts/final_image.py
+
 place-report: place
 	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report
 	$${PYTHON_EXE:-python3} $(BME_FLOW_DIR)/scripts/place_image.py $(BME_OBJECTS)/bme_place_boxes.tsv $(BME_WORK)/place.png
@@ -61,8 +78,10 @@ check-floorplan-bad:
 	! python3 $(BME_ROOT)/scripts/check_floorplan.py $(BME_WORK)/bad/3_3_place_gp.odb $(BME_RESULTS)/1_synth.odb
 
 # Shift through every chain on the final netlist
+SCAN_CHECK_ODB ?= $(BME_RESULTS)/6_final.odb
+
 scan-check:
-	python3 $(BME_ROOT)/scripts/scan_shift_check.py $(BME_RESULTS)/6_final.odb $(BME_OBJECTS)/scan_chains.tsv --work $(BME_WORK)/scan_check
+	python3 $(BME_ROOT)/scripts/scan_shift_check.py $(SCAN_CHECK_ODB) $(BME_OBJECTS)/scan_chains.tsv --work $(BME_WORK)/scan_check
 
 # The swap, the trace and the shift check each fail on a bad input
 scan-check-bad:

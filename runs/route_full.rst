@@ -98,3 +98,48 @@ What each miss comes from:
   registers under [[retimed]].
 
 The figures written by ``--record`` are in runs/signoff.csv.
+
+Timing ECO
+----------
+
+The hold and slew misses are small, so we fixed them on the routed database
+(``make -f flow/flow.mk eco``, flow/scripts/eco_timing.tcl, in the flow
+variant ``eco``). The script reads the routed database with the SPEF that the
+final report extracted, so it starts from sign-off's view: the flow read
+-9.54 ps of hold at FF where sign-off read -6.0.
+
+The first version inserted hold buffers with repair_timing and resized for
+slew (68 hold buffers, 3 slew buffers), legalized, took the wires off the 377
+nets that changed, and ran global and detailed routing incrementally. The
+detailed router then reported 626,105 markers at 30% of its first iteration,
+so it was not routing the changed nets alone, and we stopped it. We have not
+found why.
+
+The version used swaps threshold-voltage flavors only. The kit's L, R and SL
+cells of one function have the same outline and pins, so no wire and no
+placement changes. The driver of every pin over its slew limit goes one
+flavor faster, and the cells on the shortest path to every endpoint under a
+hold margin of 5 ps go one flavor slower, while each swap raises that
+endpoint's slack and setup stays met. The flow loads the LVT and SLVT
+libraries only, so the only slower step is SL to L.
+
+Its first run walked each path back through the launch clock's tree, since
+a path's pins run on to the clock source, and slowed tree buffers: the
+clock check then read 372.7 ps of insertion and 153.0 ps of skew, against
+354.3 and 134.5 before. The walk now ends at the start register or input
+port.
+
+Run again with that fix, the slew swaps took two drivers from LVT to SLVT
+(``place6013`` and ``place6014`` drivers, and the FF misses with them), and
+the hold pass found nothing to swap::
+
+    eco_timing: slew, 2 drivers, 2 taken one flavor faster
+    eco_timing: hold, 0 cells taken slower, 0 swaps taken back
+    worst slack max 7.21
+    worst slack min -9.54
+
+Every cell on those hold paths is already LVT (the hold buffers among them),
+and the flow has no RVT library loaded, so a swap cannot reach them. The
+hold misses stay. Fixing them needs either buffers with a working
+incremental route, or a larger hold margin in the repair after global
+routing, where the estimate ran up to 9.5 ps short of the extracted wires.

@@ -53,3 +53,12 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 2 router markers at iteration 27
      - +4.3% after the tree
+   * - route_full
+     - 07968d3
+     - GDS and whole sign-off run
+     - +7.2 (sign-off, every mode)
+     - 0
+     - -6.0 (sign-off, 11 endpoints)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 17,198 with macros (58%)

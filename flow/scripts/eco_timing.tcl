@@ -1,0 +1,162 @@
+# Timing ECO on the routed bme: the last hold and slew misses, by threshold-voltage swaps
+# Run by flow/flow.mk in the eco variant, whose results folder holds a copy of
+# the routed database and its extracted SPEF. The kit's L, R and SL cells of
+# one function have the same outline and pins, so a swap leaves every wire and
+# every placement as it is. Writes 5_route.odb for the stock finish and GDS
+# steps.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_routed.odb 5_0_routed.sdc
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_0_routed.spef
+}
+
+# Slacks of path ends are in seconds.
+set hold_margin [expr {$::env(BME_ECO_HOLD_MARGIN) * 1e-12}]
+set setup_floor 0.0
+set flavors {L R SL}
+
+proc bme_flavor {master} {
+  if {[regexp {^(.+_ASAP7_75t_)(L|R|SL)$} $master -> stem flavor]} {
+    return [list $stem $flavor]
+  }
+  return {}
+}
+
+proc bme_master {inst} {
+  get_property $inst ref_name
+}
+
+proc bme_swap {inst flavor} {
+  lassign [bme_flavor [bme_master $inst]] stem
+  set cell [lindex [get_lib_cells */$stem$flavor] 0]
+  if {$cell eq ""} {
+    return 0
+  }
+  replace_cell $inst $cell
+  return 1
+}
+
+proc bme_hold_ends {margin} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e12}]] {
+    lappend ends [$path_end pin]
+  }
+  return $ends
+}
+
+puts "eco_timing: before"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+# Slew
+# The driver of each pin over its limit is taken one flavor faster, which
+# drives harder from the same outline.
+with_output_to_variable slew_report { report_check_types -max_slew -violators }
+set drivers {}
+set names {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      error "eco_timing: no pin $pin_name"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      if {[get_full_name $inst] ni $names} {
+        lappend names [get_full_name $inst]
+        lappend drivers $inst
+      }
+    }
+  }
+}
+set faster_count 0
+foreach inst $drivers {
+  lassign [bme_flavor [bme_master $inst]] stem flavor
+  set faster [dict get {R L L SL SL {}} $flavor]
+  if {$faster ne "" && [bme_swap $inst $faster]} {
+    incr faster_count
+  }
+}
+puts "eco_timing: slew, [llength $drivers] drivers, $faster_count taken one flavor faster"
+
+# Hold
+# Each endpoint under the margin gets the cells of its shortest path, from the
+# endpoint back, taken one flavor slower (SL to L, L to R) while that raises
+# its hold slack and setup stays met everywhere. After each swap that is kept
+# the shortest path is found again, since another path may then be the
+# shortest.
+proc bme_path_cells {path_end} {
+  set names {}
+  set insts {}
+  # The path's pins run on through the launch clock's tree, so the walk ends
+  # at the start register or input port.
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [bme_master $inst]
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} {
+      break
+    }
+    if {[llength [bme_flavor $master]] == 0} {
+      continue
+    }
+    if {[get_full_name $inst] ni $names} {
+      lappend names [get_full_name $inst]
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+proc bme_hold_slack {endpoint} {
+  [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0] slack
+}
+
+set swapped 0
+set refused 0
+set tried [dict create]
+foreach endpoint [bme_hold_ends $hold_margin] {
+  set slack [bme_hold_slack $endpoint]
+  set progress 1
+  while {$progress && $slack < $hold_margin} {
+    set progress 0
+    set path_end [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0]
+    foreach inst [bme_path_cells $path_end] {
+      lassign [bme_flavor [bme_master $inst]] stem flavor
+      set slower [dict get {SL L L R R {}} $flavor]
+      set key "[get_full_name $inst] $slower"
+      if {$slower eq "" || [dict exists $tried $key]} {
+        continue
+      }
+      dict set tried $key 1
+      if {![bme_swap $inst $slower]} {
+        continue
+      }
+      set new_slack [bme_hold_slack $endpoint]
+      if {$new_slack > $slack && [sta::worst_slack_cmd max] >= $setup_floor} {
+        set slack $new_slack
+        incr swapped
+        set progress 1
+        break
+      }
+      bme_swap $inst $flavor
+      incr refused
+    }
+  }
+}
+puts "eco_timing: hold, $swapped cells taken slower, $refused swaps taken back"
+
+puts "eco_timing: after"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -violators
+
+write_db $::env(RESULTS_DIR)/5_route.odb
