@@ -143,3 +143,21 @@ and the flow has no RVT library loaded, so a swap cannot reach them. The
 hold misses stay. Fixing them needs either buffers with a working
 incremental route, or a larger hold margin in the repair after global
 routing, where the estimate ran up to 9.5 ps short of the extracted wires.
+
+Views and our checks on the ECO database
+----------------------------------------
+
+``make views`` wrote every hand-off view from the eco variant (GDS, LEF,
+netlist, the late and early model and the SPEF of each corner, the SDC of
+each mode, the pin order), and ``make liberty-check`` passed at every
+corner::
+
+    liberty_check: SS: clock to output, early    320 arcs,    0 over, worst   +7.96 ps (ring_clk fall -> ring_clk_out fall, early)
+    liberty_check: TT: clock to output, early    320 arcs,    0 over, worst   +6.68 ps (ring_clk fall -> ring_clk_out fall, early)
+    liberty_check: FF: clock to output, early    320 arcs,    0 over, worst   +5.71 ps (ring_clk fall -> ring_clk_out fall, early)
+    liberty_check: PASS
+
+``make checks scan-check`` passed the four-state reset, SLVT share (6.24%),
+outline and ring pin checks and the shift through all 16 chains, and failed
+the clock check with the figures of the routed database (354.3 ps and
+134.5 ps), since the ECO left the tree alone.

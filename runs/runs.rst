@@ -62,3 +62,12 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 0 (router and sign-off DRC)
      - 17,198 with macros (58%)
+   * - route_full, timing ECO
+     - f245518
+     - flavor swaps on the routed database, whole sign-off run
+     - +7.2 (sign-off, every mode)
+     - 0
+     - -6.0 (sign-off, 11 endpoints)
+     - 0
+     - 0 (sign-off DRC)
+     - 17,198 with macros (58%)
