@@ -161,3 +161,20 @@ corner::
 outline and ring pin checks and the shift through all 16 chains, and failed
 the clock check with the figures of the routed database (354.3 ps and
 134.5 ps), since the ECO left the tree alone.
+
+Whole sign-off run on the ECO database
+--------------------------------------
+
+``signoff run signoff/bme.toml -j 8 --record`` at commit 2f15164, with the
+misses in signoff/pending, took 23 minutes::
+
+    OPEN  slack        49 of 51 items passed, 358 s
+    OPEN  clocks       15 of 21 items passed, 801 s
+    OPEN  ir           0 of 2 items passed, 1091 s
+    PASS  rtl          7 of 7 items passed, 1287 s
+    PASS  drc          3 of 3 items passed, 1392 s
+    SIGNOFF OPEN bme (not signed off): 25 passed; open: ir, slack, clocks
+
+Against the run before the ECO, electrical now passes (the slew swaps) and
+rtl passes (the length registers under [[retimed]]). Slack, clock and IR
+figures are those of the table above.

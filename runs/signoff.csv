@@ -11,7 +11,7 @@ bme,hold_slack_ns,-0.005998
 bme,latency_spread_cycles,0
 bme,max_delays_ns,0.889
 bme,period_ns,0.889
-bme,power_mw,61.7457
+bme,power_mw,61.7459
 bme,setup_slack_ns,0.007212
 bme,synth_cells,52786
 bme,timed_endpoints,35942
