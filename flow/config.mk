@@ -86,12 +86,24 @@ export CTS_ARGS = -clk_nets ring_clk_root_out -sink_clustering_enable -repair_cl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
+# Hold repair (hold_repair.tcl, after the tree and at global route)
+# Only the hold repair may use the delay cells. Margins are by endpoint class.
+export BME_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export BME_TREE_HOLD_MARGIN = 15
+export BME_TREE_INPUT_HOLD_MARGIN = 15
+export BME_TREE_SHIFT_HOLD_MARGIN = 3
+# Leaves of a chain are visited from the latest clock arrival down, within
+# this band (scan_restitch.tcl).
+export BME_SCAN_LEAF_SKEW = 10
+
 # Global route
 # In route_full the extracted hold at FF read up to 9.5 ps below the estimate
 # at global route, and sign-off read a further 6 ps below the flow's own
 # extracted figure, so the repair after global route keeps 20 ps.
 export PRE_GLOBAL_ROUTE_TCL = $(BME_SCRIPTS)/global_route_margin.tcl
 export BME_GRT_HOLD_MARGIN = 20
+export BME_GRT_INPUT_HOLD_MARGIN = 20
+export BME_GRT_SHIFT_HOLD_MARGIN = 3
 
 # Routing
 # Clock nets go on M5 to M7, the layers the tree was estimated on.

@@ -254,6 +254,8 @@ foreach class $classes {
 }
 set ports_seen [dict create]
 set rows {}
+set strung 0
+set masters [dict create]
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -272,12 +274,17 @@ foreach inst [$block getInsts] {
   if {$input_net eq "" || $input_net eq "NULL" || $output_net eq "" || $output_net eq "NULL"} {
     error "hold_buffer_classes: $name is not connected"
   }
+  set input_driver [$input_net getFirstOutput]
+  if {$input_driver ne "NULL" && [string match hold* [[$input_driver getInst] getName]]} {
+    incr strung
+  }
   set sources [bme_fanin $input_net]
   set sinks [bme_sinks $output_net]
   set ends [bme_fanout $output_net]
   set class [bme_class $sources $sinks $ends]
   set stage [expr {[dict exists $cts_names $name] ? "cts" : "grt"}]
   set master [$inst getMaster]
+  dict incr masters [$master getName]
   set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   dict with table $class $stage {
     incr count
@@ -319,6 +326,11 @@ puts $line
 foreach key [lsort [dict keys $ports_seen]] {
   puts "hold_buffer_classes: input-port fan-in, $key: [dict get $ports_seen $key] buffers"
 }
+
+dict for {master count} $masters {
+  puts "hold_buffer_classes: $count of $master"
+}
+puts "hold_buffer_classes: $strung driven by another hold buffer"
 
 if {[info exists ::env(BME_HOLD_TSV)]} {
   set channel [open $::env(BME_HOLD_TSV) w]

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source $::env(BME_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_balance.tcl]
+estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_restitch.tcl]
 estimate_parasitics -placement
 report_clock_skew
@@ -17,7 +18,8 @@ source [file join [file dirname [info script]] clock_report.tcl]
 # buffering before timing repair.
 estimate_parasitics -placement
 repair_design
-repair_timing_helper
+source [file join [file dirname [info script]] hold_repair.tcl]
+bme_repair_timing tree
 detailed_placement
 check_placement -verbose
 global_connect

@@ -2,7 +2,10 @@
 #
 # Each chain keeps its flops, but they are put in order leaf by leaf, so that
 # a shift link crosses from one leaf buffer to another only where it must.
-# Links inside one leaf see almost no skew and need no hold buffers.
+# Links inside one leaf see almost no skew and need no hold buffers. A link
+# into a leaf that is clocked later than its own needs delay, so leaves are
+# visited from the latest clock arrival down, nearest first among those within
+# BME_SCAN_LEAF_SKEW of the latest one left.
 
 source [file dirname [info script]]/scan_nets.tcl
 
@@ -10,9 +13,17 @@ set block [ord::get_db_block]
 set restitch_crossings_before 0
 set restitch_crossings_after 0
 set restitch_removed 0
+set restitch_late_before 0
+set restitch_late_after 0
+set leaf_skew $::env(BME_SCAN_LEAF_SKEW)
 
 proc leaf_of {flop} {
   return [[[$flop findITerm CLK] getNet] getName]
+}
+
+# Early clock arrival at the fast corner, in ps
+proc clock_arrival {flop} {
+  return [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]
 }
 
 proc nearest {items point} {
@@ -52,8 +63,7 @@ for {set chain 0} {$chain <= 15} {incr chain} {
   }
 
   # New order
-  # Leaves are visited nearest first from the scan_in pin, and the flops of a
-  # leaf nearest first from the last one placed.
+  # The flops of a leaf are visited nearest first from the last one placed.
   set leaves [dict create]
   foreach flop $flops {
     dict lappend leaves [leaf_of $flop] $flop
@@ -63,12 +73,15 @@ for {set chain 0} {$chain <= 15} {incr chain} {
     set points [lmap flop $members {center [$flop getBBox]}]
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    lappend groups [list $leaf [list $x $y] $members]
+    set arrival [tcl::mathfunc::max {*}[lmap flop $members {clock_arrival $flop}]]
+    lappend groups [list $leaf [list $x $y] $members $arrival]
   }
   set point [pin_point $block scan_in\[$chain\]]
   set order {}
   while {[llength $groups]} {
-    set index [nearest $groups $point]
+    set latest [tcl::mathfunc::max {*}[lmap group $groups {lindex $group 3}]]
+    set band [lmap group $groups {expr {[lindex $group 3] >= $latest - $leaf_skew ? $group : [continue]}}]
+    set index [lsearch -exact $groups [lindex $band [nearest $band $point]]]
     set members [lmap flop [lindex $groups $index 2] {list $flop [center [$flop getBBox]]}]
     set groups [lreplace $groups $index $index]
     while {[llength $members]} {
@@ -91,10 +104,20 @@ for {set chain 0} {$chain <= 15} {incr chain} {
   }
 
   foreach before [lrange $flops 0 end-1] after [lrange $flops 1 end] {
-    incr restitch_crossings_before [expr {[leaf_of $before] ne [leaf_of $after]}]
+    if {[leaf_of $before] ne [leaf_of $after]} {
+      incr restitch_crossings_before
+      if {[clock_arrival $after] > [clock_arrival $before] + $leaf_skew} {
+        incr restitch_late_before
+      }
+    }
   }
   foreach before [lrange $order 0 end-1] after [lrange $order 1 end] {
-    incr restitch_crossings_after [expr {[leaf_of $before] ne [leaf_of $after]}]
+    if {[leaf_of $before] ne [leaf_of $after]} {
+      incr restitch_crossings_after
+      if {[clock_arrival $after] > [clock_arrival $before] + $leaf_skew} {
+        incr restitch_late_after
+      }
+    }
   }
 
   # Stitch
@@ -132,5 +155,7 @@ while {$changed} {
 }
 puts "scan restitch: links between leaves $restitch_crossings_before before, $restitch_crossings_after after,\
   $restitch_removed idle buffers removed"
+puts "scan restitch: links into a leaf clocked more than $leaf_skew ps later\
+  $restitch_late_before before, $restitch_late_after after"
 
 source [file dirname [info script]]/scan_trace.tcl

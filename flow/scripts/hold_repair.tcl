@@ -1,0 +1,54 @@
+# Setup, then hold repair by endpoint class, after the tree and at global route
+
+# Hold margins by class
+# Each pass repairs the classes whose margin is at least its own, with the
+# classes of smaller margin set false for hold, so that a class never gets the
+# margin of another. Shift links end at the scan flops' SI pins, core and ring
+# inputs start at input ports, and every other path is register to register.
+proc bme_hold_classes {} {
+  set shift [get_pins -quiet */SI]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  return [dict create shift [list -to $shift] input [list -from $inputs]]
+}
+
+proc bme_repair_timing {stage} {
+  set prefix BME_[string toupper $stage]
+  log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+
+  # Delay cells for hold only
+  # The platform's dont-use list bars the HB cells from synthesis and setup
+  # repair. Freed here, the hold repair puts one delay cell where it would
+  # string several BUFx2.
+  set delay_cells [get_lib_cells $::env(BME_HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+
+  set classes [bme_hold_classes]
+  set margins [dict create \
+    register $::env(${prefix}_HOLD_MARGIN) \
+    input $::env(${prefix}_INPUT_HOLD_MARGIN) \
+    shift $::env(${prefix}_SHIFT_HOLD_MARGIN)]
+  if {[dict get $margins register] < max([dict get $margins input], [dict get $margins shift])} {
+    error "hold repair ($stage): the register margin must be the largest, since register paths are never set aside"
+  }
+  set passes [lsort -real -decreasing -unique [dict values $margins]]
+  foreach margin $passes {
+    set excluded {}
+    dict for {class margin_of_class} $margins {
+      if {$margin_of_class < $margin && $class ne "register"} {
+        set_false_path -hold {*}[dict get $classes $class]
+        lappend excluded $class
+      }
+    }
+    puts "hold repair ($stage): margin $margin ps, classes below it set aside: [join $excluded {, }]"
+    log_cmd repair_timing -hold -setup_margin 0 -hold_margin $margin -verbose
+    foreach class $excluded {
+      unset_path_exceptions -hold {*}[dict get $classes $class]
+    }
+  }
+  set_dont_use $delay_cells
+}
