@@ -30,6 +30,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Synthesis
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(BME_SCRIPTS)/synth_canonicalize.tcl
+$(WORK_HOME)/results/asap7/bme/base/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 
 # Floorplan
 # Die, core, macro columns and pins come from the sizing step in flow.mk.
