@@ -100,12 +100,12 @@ The trial through the tree and global route:
    * - cells from the port to a register
      - 8 to 13
      - 7 to 11
-   * - hold buffers after the tree
+   * - hold buffer cells after the tree
      - 9,277
-     - 836
-   * - hold buffers after global route
+     - not counted (the repair printed 836)
+   * - hold buffer cells added at global route
      - 1,304
-     - 194
+     - not counted (the repair printed 194)
    * - shift links between leaves
      - not counted
      - 4,266 before the restitch, 1,074 after
@@ -115,6 +115,14 @@ The trial through the tree and global route:
    * - global route overflow
      - 0
      - 0
+
+The trial's two hold figures are the repair's own ``Inserted N hold
+buffers`` lines (RSZ-0032), which this record first gave as buffer counts.
+They are not: the repair sets its counter back to zero whenever it undoes an
+insertion that hurt setup or slew, so the line counts only the insertions
+after the last undo (runs/hold_recovery.rst). The trial's databases were not
+kept, so its cells were not counted. Run release_full, on the same tree,
+held 2,576 hold cells after the tree where its repair printed 836.
 
 Our clock check on the trial's global-route database, with clock wires
 estimated on M5::

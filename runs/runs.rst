@@ -79,7 +79,7 @@ the fast corner. A dash is a figure the run did not reach.
      - +15.0 (estimated, after repair)
      - 0
      - \-
-     - 836 hold buffers after the tree, 194 after global route
+     - hold cells not counted (the repair printed 836 after the tree, 194 at global route)
    * - ir_drop_grid
      - 70d5256
      - grid rebuilt on route_full's tree database
