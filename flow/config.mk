@@ -41,6 +41,7 @@ export BME_PLAN_TCL = $(BME_PLAN).tcl
 export FOOTPRINT_TCL = $(BME_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BME_SCRIPTS)/macros.tcl
 export TAPCELL_TCL = $(BME_SCRIPTS)/tapcell.tcl
+export POST_TAPCELL_TCL = $(BME_SCRIPTS)/ring_clock.tcl
 export PDN_TCL = $(BME_SCRIPTS)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 $(WORK_HOME)/results/asap7/bme/base/2_1_floorplan.odb: $(BME_PLAN).mk $(BME_PLAN).tcl $(BME_ROOT)/flow/pin_order.cfg

@@ -5,7 +5,7 @@
 # group buffer for ungated registers), one leaf buffer, and the register.
 # Clock gates are split by placement region, so that every gate drives a few
 # leaf buffers near its own loads. The tree builder then only builds the ring
-# clock's tree, under a buffer at the ring_clk_in pin.
+# clock's tree, under the pin buffer that ring_clock.tcl fixed at the floorplan.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -309,17 +309,18 @@ puts [format "cts: trunk of %d buffers to the root at (%.1f, %.1f), tree of %d n
   [expr {1 << $depth}] [llength $taps]]
 
 # Ring clock
-# The ring_clk_in pin drives one buffer beside it, so that the hand-off
-# model sees one short wire at the pin. The tree builder builds the rest.
-set ring_pin [$block findBTerm ring_clk_in]
-set ring_net [$ring_pin getNet]
-set ring_box [[lindex [$ring_pin getBPins] 0] getBBox]
-set ring_loads [$ring_net getITerms]
-set ring_root [bme_buffer $trunk_master ring_clk_root $ring_net \
-  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] [expr {[$core yMin] + 3 * $dbu}]]
-foreach iterm $ring_loads {
-  $iterm disconnect
-  $iterm connect $ring_root
+# The tree builder builds the ring clock below ring_clk_root_out (CTS_ARGS).
+# remove_buffers in global placement takes out the forwarding buffer to
+# ring_clk_out and merges that net into the port's net, so the output net of
+# the pin buffer gets its name back here.
+set ring_root [$block findInst ring_clk_root]
+if {$ring_root eq "NULL" || ![$ring_root isFixed]} {
+  error "cts: ring_clk_root is missing or not fixed at the ring_clk_in pin"
 }
+set ring_net [[$ring_root findITerm Y] getNet]
+if {[$ring_net getName] ne "ring_clk_root_out" && ![$ring_net rename ring_clk_root_out]} {
+  error "cts: cannot name the net of ring_clk_root/Y ring_clk_root_out"
+}
+$ring_net setSigType CLOCK
 
 global_connect
