@@ -119,8 +119,9 @@ figure of release_full, read from its 6_final.def.
      - 14.91
      - 14.86
 
-Detailed placement reported no violations (``Placement violations .``), and
-the check_placement of post_cts.tcl passed. The ring chain is unchanged in
+Detailed placement reported no violations (``Placement violations .``), the
+check_placement of post_cts.tcl passed, and check_placement -verbose found
+nothing on 3_place.odb and 4_cts.odb when run again on its own. The ring chain is unchanged in
 length (``scan chains: chain 15, ring_clk, 35 flops, inverted yes, 473 um``),
 since the scan scripts trace a clock back through single-input cells to its
 port.
@@ -140,6 +141,16 @@ an empty build and made newer than the sources, then, with four threads::
     make -f flow/flow.mk floorplan place NUM_CORES=4
     make -f flow/flow.mk cts NUM_CORES=4
     make -f flow/flow.mk ci-place NUM_CORES=4
+    signoff run signoff/bme.toml --early build/flow/objects/asap7/bme/base/3_3_place_gp_legal.odb -j 4 --out build/signoff/ci_early
+
+CI's part of the flow passed::
+
+    check_place: PASS, 8 SRAMs, constraints and supplies clean
+    check_floorplan: PASS
+    SIGNOFF PARTIAL bme (not signed off): 4 passed; not applicable: lock; ...
+
+The early run's lock group was not applicable, because the worktree has no
+locked copy of the limits beside it.
 
 Not checked
 -----------
@@ -147,6 +158,7 @@ Not checked
 The design was not routed, so the routed wire of ``ring_clk_in``, the
 forwarded clock's delay and the Liberty check of the ring clock's arcs
 (``make -f flow/views.mk liberty-check``, scripts/liberty_check.py) are still
-to be taken on a routed database. ``signoff run --early`` was not run.
+to be taken on a routed database. The routed hold and the ring's stack
+timing were not taken either.
 flow/config.mk gives the tapcell step no dependency on ring_clock.tcl, so a
 change to the script alone does not rebuild the floorplan.
