@@ -49,8 +49,9 @@ ring clock. The old insertion is gone from cts.tcl.
 We tried marking the buffer don't-touch as well, but global_connect then
 skipped it (``ODB-0383 ring_clk_root is marked do not touch and will be skipped
 in global connections``) and its VDD and VSS pins stayed open. FIRM alone
-keeps remove_buffers off it. Resizing is not guarded by the mark, because
-timing repair leaves clock nets alone.
+keeps remove_buffers off it (checked on this run's 2_floorplan.odb). The mark
+does not guard its size. It is still a BUFx24 in 4_cts.odb, after the repair
+of post_cts.tcl, but a repair after routing was not run.
 
 The first clock tree run then failed with ``CTS-0056 Error when finding
 -clk_nets in DB``. remove_buffers at the start of global placement had taken
