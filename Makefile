@@ -61,15 +61,17 @@ ci:
 # Every part runs whatever an earlier one gave, and make fails if any failed.
 signoff: eco views
 	@status=0; \
-	for target in checks scan-check liberty-check; do \
+	for target in checks scan-check liberty-check hold-classes; do \
 		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/bme || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/bme || status=1; \
 	exit $$status
 
-# The same whole run, writing its figures to runs/signoff.csv
-record: eco views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/bme
+# The same rebuild and sign-off, whose run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?=
+
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
 
 # The signed database is the timing ECO's, the eco variant of the flow
 SIGNED_RESULTS = $(CURDIR)/build/flow/results/asap7/bme/eco

@@ -45,6 +45,7 @@ export POST_TAPCELL_TCL = $(BME_SCRIPTS)/ring_clock.tcl
 export PDN_TCL = $(BME_SCRIPTS)/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 $(WORK_HOME)/results/asap7/bme/base/2_1_floorplan.odb: $(BME_PLAN).mk $(BME_PLAN).tcl $(BME_ROOT)/flow/pin_order.cfg
+$(WORK_HOME)/results/asap7/bme/base/2_3_floorplan_tapcell.odb: $(BME_SCRIPTS)/ring_clock.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -90,23 +91,30 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
 # Hold repair (hold_repair.tcl, after the tree and at global route)
-# Only the hold repair may use the delay cells. Margins are by endpoint class.
+# Only the hold repair may use the delay cells. Margins are by endpoint class,
+# from the gap between the flow's estimate and sign-off's extraction at FF in
+# release_full (runs/hold_gap.rst): shift links p99 4.8 ps, max 13.1; core
+# inputs p99 13.4, max 18.4; registers p99 6.6, max 17.9, and SRAM inputs, which
+# share the register margin, p99 22.1 (the 20 ps of release_full left them at
+# 5 ps or more at sign-off). The tree repair takes the same margins, so that
+# global route adds only where its estimate moved.
 export BME_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export BME_TREE_HOLD_MARGIN = 15
-export BME_TREE_INPUT_HOLD_MARGIN = 15
-export BME_TREE_SHIFT_HOLD_MARGIN = 3
+export BME_TREE_HOLD_MARGIN = 20
+export BME_TREE_INPUT_HOLD_MARGIN = 18
+export BME_TREE_SHIFT_HOLD_MARGIN = 10
 # Leaves of a chain are visited from the latest clock arrival down, within
-# this band (scan_restitch.tcl).
-export BME_SCAN_LEAF_SKEW = 10
+# this band (scan_restitch.tcl). At FF, 13 of release_full's 1,071 links
+# between leaves ran into a leaf more than 10 ps later, 83 more than 5 ps.
+export BME_SCAN_LEAF_SKEW = 5
 
 # Global route
-# In route_full the extracted hold at FF read up to 9.5 ps below the estimate
-# at global route, and sign-off read a further 6 ps below the flow's own
-# extracted figure, so the repair after global route keeps 20 ps.
+# Setup repair, power recovery on half of the paths with slack, then hold by
+# class with the tree's margins.
 export PRE_GLOBAL_ROUTE_TCL = $(BME_SCRIPTS)/global_route_margin.tcl
+export BME_GRT_RECOVER_POWER = 50
 export BME_GRT_HOLD_MARGIN = 20
-export BME_GRT_INPUT_HOLD_MARGIN = 20
-export BME_GRT_SHIFT_HOLD_MARGIN = 3
+export BME_GRT_INPUT_HOLD_MARGIN = 18
+export BME_GRT_SHIFT_HOLD_MARGIN = 10
 
 # Routing
 # Clock nets go on M5 to M7, the layers the tree was estimated on.

@@ -20,7 +20,7 @@ BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile 
 
 BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final eco eco-hold place-report clock-image ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
+.PHONY: synth floorplan place cts route final eco eco-hold hold-classes scan-crossings place-report clock-image ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
 
 synth:
 	$(BME_ORFS) synth
@@ -75,6 +75,18 @@ eco-hold: final
 	$(BME_ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco_hold
 	$(BME_ORFS) FLOW_VARIANT=hold do-finish
 	$(BME_ORFS) FLOW_VARIANT=hold do-gds
+
+# Hold cells by class on the timing ECO's database, beside the repairs' own
+# insertion messages, which undercount
+hold-classes:
+	BME_HOLD_ODB=$(BME_ECO_RESULTS)/6_final.odb BME_HOLD_CTS_ODB=$(BME_RESULTS)/4_cts.odb \
+		$(BME_OPENROAD) $(BME_FLOW_DIR)/scripts/hold_buffer_classes.tcl > $(BME_REPORTS)/hold_classes.txt
+	grep -v "^\[" $(BME_REPORTS)/hold_classes.txt
+	grep -h "^hold repair\|RSZ-0032" $(BME_WORK)/logs/asap7/bme/base/4_1_cts.log $(BME_WORK)/logs/asap7/bme/base/5_1_grt.log
+
+# Shift links into later clocked leaves on the tree database
+scan-crossings:
+	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/scan_crossings.tcl RUN_LOG_NAME_STEM=4_scan_crossings
 
 place-report: place
 	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/place_report.tcl RUN_LOG_NAME_STEM=3_report

@@ -20,6 +20,12 @@ proc bme_repair_timing {stage} {
   set prefix BME_[string toupper $stage]
   log_cmd repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
+  # Power recovery ahead of the hold passes, so that hold is repaired on the
+  # cells that stay
+  if {[info exists ::env(${prefix}_RECOVER_POWER)]} {
+    log_cmd repair_timing -recover_power $::env(${prefix}_RECOVER_POWER) -verbose
+  }
+
   # Delay cells for hold only
   # The platform's dont-use list bars the HB cells from synthesis and setup
   # repair. Freed here, the hold repair puts one delay cell where it would
