@@ -20,7 +20,7 @@ BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile 
 
 BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts route final eco eco-hold hold-classes scan-crossings place-report clock-image ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
+.PHONY: synth floorplan place cts route final eco eco-hold hold-classes scan-crossings hold-gap place-report clock-image ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
 
 synth:
 	$(BME_ORFS) synth
@@ -96,6 +96,35 @@ place-report: place
 clock-image: cts
 	$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/clock_image.tcl RUN_LOG_NAME_STEM=4_image
 	$${PYTHON_EXE:-python3} $(BME_FLOW_DIR)/scripts/clock_image.py $(BME_OBJECTS)/bme_clock_boxes.tsv $(BME_WORK)/clock.png
+
+# Hold slack estimated by the repairs against sign-off's extraction at FF
+# The tree's estimate runs on the base variant's final database, the global
+# route estimate on the database of that stage, and the extraction on the
+# database that sign-off timed, with its FF SPEF. No stage depends on this.
+HOLD_GAP_PLACEMENT_ODB ?= $(BME_RESULTS)/6_final.odb
+HOLD_GAP_GLOBAL_ROUTE_ODB ?= $(BME_RESULTS)/5_1_grt.odb
+HOLD_GAP_SIGNOFF_ODB ?= $(BME_ECO_RESULTS)/6_final.odb
+HOLD_GAP_SIGNOFF_STA ?= $(BME_ROOT)/build/signoff/bme/timing/func/FF/sta.tcl
+HOLD_GAP_SIGNOFF_SDC ?= $(BME_ROOT)/constraints/bme_func.sdc
+HOLD_GAP_DIR ?= $(BME_WORK)/hold_gap
+
+$(HOLD_GAP_DIR)/placement.tsv: $(HOLD_GAP_PLACEMENT_ODB)
+$(HOLD_GAP_DIR)/global_route.tsv: $(HOLD_GAP_GLOBAL_ROUTE_ODB)
+$(HOLD_GAP_DIR)/placement.tsv $(HOLD_GAP_DIR)/global_route.tsv: $(HOLD_GAP_DIR)/%.tsv:
+	mkdir -p $(HOLD_GAP_DIR)
+	HOLD_GAP_SIDE=$* HOLD_GAP_ODB=$< HOLD_GAP_OUT=$@ \
+		$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_$*
+	test -s $@
+
+$(HOLD_GAP_DIR)/extracted.tsv: $(HOLD_GAP_SIGNOFF_ODB) $(HOLD_GAP_SIGNOFF_STA)
+	mkdir -p $(HOLD_GAP_DIR)
+	HOLD_GAP_SIDE=extracted HOLD_GAP_ODB=$< HOLD_GAP_OUT=$@ HOLD_GAP_SIGNOFF_STA=$(HOLD_GAP_SIGNOFF_STA) \
+		HOLD_GAP_SIGNOFF_SDC=$(HOLD_GAP_SIGNOFF_SDC) \
+		$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_extracted
+	test -s $@
+
+hold-gap: $(HOLD_GAP_DIR)/placement.tsv $(HOLD_GAP_DIR)/global_route.tsv $(HOLD_GAP_DIR)/extracted.tsv
+	python3 $(BME_FLOW_DIR)/scripts/hold_gap.py $(HOLD_GAP_DIR)
 
 # CI stops after global placement.
 ci-place: floorplan
