@@ -99,10 +99,12 @@ clock-image: cts
 
 # Hold slack estimated by the repairs against sign-off's extraction at FF
 # The tree's estimate runs on the base variant's final database, the global
-# route estimate on the database of that stage, and the extraction on the
-# database that sign-off timed, with its FF SPEF. No stage depends on this.
+# route estimate on the database of that stage, both with the SDC that the
+# repairs timed against, and the extraction on the database that sign-off
+# timed, with its FF SPEF. No stage depends on this.
 HOLD_GAP_PLACEMENT_ODB ?= $(BME_RESULTS)/6_final.odb
 HOLD_GAP_GLOBAL_ROUTE_ODB ?= $(BME_RESULTS)/5_1_grt.odb
+HOLD_GAP_FLOW_SDC ?= $(BME_RESULTS)/4_cts.sdc
 HOLD_GAP_SIGNOFF_ODB ?= $(BME_ECO_RESULTS)/6_final.odb
 HOLD_GAP_SIGNOFF_STA ?= $(BME_ROOT)/build/signoff/bme/timing/func/FF/sta.tcl
 HOLD_GAP_SIGNOFF_SDC ?= $(BME_ROOT)/constraints/bme_func.sdc
@@ -110,9 +112,9 @@ HOLD_GAP_DIR ?= $(BME_WORK)/hold_gap
 
 $(HOLD_GAP_DIR)/placement.tsv: $(HOLD_GAP_PLACEMENT_ODB)
 $(HOLD_GAP_DIR)/global_route.tsv: $(HOLD_GAP_GLOBAL_ROUTE_ODB)
-$(HOLD_GAP_DIR)/placement.tsv $(HOLD_GAP_DIR)/global_route.tsv: $(HOLD_GAP_DIR)/%.tsv:
+$(HOLD_GAP_DIR)/placement.tsv $(HOLD_GAP_DIR)/global_route.tsv: $(HOLD_GAP_DIR)/%.tsv: $(HOLD_GAP_FLOW_SDC)
 	mkdir -p $(HOLD_GAP_DIR)
-	HOLD_GAP_SIDE=$* HOLD_GAP_ODB=$< HOLD_GAP_OUT=$@ \
+	HOLD_GAP_SIDE=$* HOLD_GAP_ODB=$(filter %.odb,$^) HOLD_GAP_OUT=$@ HOLD_GAP_FLOW_SDC=$(HOLD_GAP_FLOW_SDC) \
 		$(BME_ORFS) run RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_$*
 	test -s $@
 

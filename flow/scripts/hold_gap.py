@@ -89,12 +89,13 @@ def main():
     report.append("")
 
     # Extracted slack bands
-    header = ["class"] + [f"{low:.0f} to {high:.0f} ps" for low, high in BANDS] + ["below 0 ps"]
+    header = ["class"] + [f"{low:.0f} to {high:.0f} ps" for low, high in BANDS] + ["below 0 ps", "median under 30 ps"]
     rows = []
     for name in CLASSES:
         slacks = [slack for kind, slack in extracted.values() if kind == name]
+        near = sorted(slack for slack in slacks if slack < NEAR)
         rows.append([name] + [sum(1 for slack in slacks if low <= slack < high) for low, high in BANDS]
-                    + [sum(1 for slack in slacks if slack < 0)])
+                    + [sum(1 for slack in slacks if slack < 0), f"{percentile(near, 0.5):.1f}" if near else "-"])
     report.append("Endpoints by extracted hold slack at sign-off")
     report.append("")
     report.append(table(header, rows))

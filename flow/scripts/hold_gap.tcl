@@ -14,11 +14,12 @@ proc read_spef_as_signoff {spef} {
 }
 
 # Estimate sides, as the flow times them
-# The libraries are the flow's slow and fast corners and the constraints the
-# flow SDC with the built tree, as in post_cts.tcl. The SDC picks its reference
-# registers on the tree's estimate, as the flow's did, and must be read before
-# global route, which routes only the nets that it knows as clocks on the
-# clock layers.
+# The libraries are the flow's slow and fast corners. The constraints are the
+# SDC that the tree stage wrote, which both repairs timed against: read afresh,
+# the flow SDC would pick its port reference register on this later netlist,
+# and in a trial that moved core input slack by 4.5 ps. Global route must come
+# after the SDC, since it puts only the nets it knows as clocks on the clock
+# layers.
 if {$side ne "extracted"} {
   source $::env(SCRIPTS_DIR)/util.tcl
   source_env_var_if_exists PLATFORM_TCL
@@ -28,8 +29,7 @@ if {$side ne "extracted"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 
-  set ::clock_tree_built 1
-  source $::env(BME_FLOW_SDC)
+  read_sdc $::env(HOLD_GAP_FLOW_SDC)
   set_propagated_clock [all_clocks]
 
   if {$side eq "placement"} {
