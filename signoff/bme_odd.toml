@@ -1,0 +1,72 @@
+# Written by scripts/power_sources.py from signoff/bme.toml, with the bump rows of copy 1
+include = "signoff/bme.limits.toml"
+design = "design.json"
+
+# The flow's build folder under build/ and the variant signed, the timing ECO's;
+# -D work=NAME or -D variant=base judges another build or the database before the ECO
+[vars]
+work = "flow"
+variant = "eco"
+
+[files]
+synth = "build/$work/results/asap7/bme/base/1_2_yosys.v"
+odb = "build/$work/results/asap7/bme/$variant/6_final.odb"
+gds = "build/$work/results/asap7/bme/$variant/6_final.gds"
+
+# Bumps of the chip: 16 um pads on a 50 um grid for each rail
+[power]
+# Written by scripts/power_sources.py from the floorplan database
+sources.VDD = [["M9", 30.960, 3.720], ["M9", 30.960, 7.720], ["M9", 30.960, 41.720], ["M9", 30.960, 45.720], ["M9", 30.960, 49.720], ["M9", 30.960, 53.720], ["M9", 30.960, 57.720], ["M9", 30.960, 91.720], ["M9", 30.960, 95.720], ["M9", 30.960, 99.720], ["M9", 30.960, 103.720], ["M9", 30.960, 107.720], ["M9", 74.160, 3.720], ["M9", 74.160, 7.720], ["M9", 74.160, 41.720], ["M9", 74.160, 45.720], ["M9", 74.160, 49.720], ["M9", 74.160, 53.720], ["M9", 74.160, 57.720], ["M9", 74.160, 91.720], ["M9", 74.160, 95.720], ["M9", 74.160, 99.720], ["M9", 74.160, 103.720], ["M9", 74.160, 107.720], ["M9", 117.360, 3.720], ["M9", 117.360, 7.720], ["M9", 117.360, 41.720], ["M9", 117.360, 45.720], ["M9", 117.360, 49.720], ["M9", 117.360, 53.720], ["M9", 117.360, 57.720], ["M9", 117.360, 91.720], ["M9", 117.360, 95.720], ["M9", 117.360, 99.720], ["M9", 117.360, 103.720], ["M9", 117.360, 107.720], ["M9", 182.160, 3.720], ["M9", 182.160, 7.720], ["M9", 182.160, 41.720], ["M9", 182.160, 45.720], ["M9", 182.160, 49.720], ["M9", 182.160, 53.720], ["M9", 182.160, 57.720], ["M9", 182.160, 91.720], ["M9", 182.160, 95.720], ["M9", 182.160, 99.720], ["M9", 182.160, 103.720], ["M9", 182.160, 107.720], ["M9", 225.360, 3.720], ["M9", 225.360, 7.720], ["M9", 225.360, 41.720], ["M9", 225.360, 45.720], ["M9", 225.360, 49.720], ["M9", 225.360, 53.720], ["M9", 225.360, 57.720], ["M9", 225.360, 91.720], ["M9", 225.360, 95.720], ["M9", 225.360, 99.720], ["M9", 225.360, 103.720], ["M9", 225.360, 107.720]]
+sources.VSS = [["M9", 49.360, 16.720], ["M9", 49.360, 20.720], ["M9", 49.360, 24.720], ["M9", 49.360, 28.720], ["M9", 49.360, 32.720], ["M9", 49.360, 66.720], ["M9", 49.360, 70.720], ["M9", 49.360, 74.720], ["M9", 49.360, 78.720], ["M9", 49.360, 82.720], ["M9", 49.360, 116.720], ["M9", 49.360, 120.720], ["M9", 49.360, 124.720], ["M9", 92.560, 16.720], ["M9", 92.560, 20.720], ["M9", 92.560, 24.720], ["M9", 92.560, 28.720], ["M9", 92.560, 32.720], ["M9", 92.560, 66.720], ["M9", 92.560, 70.720], ["M9", 92.560, 74.720], ["M9", 92.560, 78.720], ["M9", 92.560, 82.720], ["M9", 92.560, 116.720], ["M9", 92.560, 120.720], ["M9", 92.560, 124.720], ["M9", 157.360, 16.720], ["M9", 157.360, 20.720], ["M9", 157.360, 24.720], ["M9", 157.360, 28.720], ["M9", 157.360, 32.720], ["M9", 157.360, 66.720], ["M9", 157.360, 70.720], ["M9", 157.360, 74.720], ["M9", 157.360, 78.720], ["M9", 157.360, 82.720], ["M9", 157.360, 116.720], ["M9", 157.360, 120.720], ["M9", 157.360, 124.720], ["M9", 200.560, 16.720], ["M9", 200.560, 20.720], ["M9", 200.560, 24.720], ["M9", 200.560, 28.720], ["M9", 200.560, 32.720], ["M9", 200.560, 66.720], ["M9", 200.560, 70.720], ["M9", 200.560, 74.720], ["M9", 200.560, 78.720], ["M9", 200.560, 82.720], ["M9", 200.560, 116.720], ["M9", 200.560, 120.720], ["M9", 200.560, 124.720], ["M9", 243.760, 16.720], ["M9", 243.760, 20.720], ["M9", 243.760, 24.720], ["M9", 243.760, 28.720], ["M9", 243.760, 32.720], ["M9", 243.760, 66.720], ["M9", 243.760, 70.720], ["M9", 243.760, 74.720], ["M9", 243.760, 78.720], ["M9", 243.760, 82.720], ["M9", 243.760, 116.720], ["M9", 243.760, 120.720], ["M9", 243.760, 124.720]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bme_func.sdc"]
+
+[[mode]]
+name = "ring"
+sdc = ["constraints/bme_ring.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bme_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Scan is stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops and the 16 chains are inserted by the flow after synthesis"
+
+# Lambda crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request", "u_ring.ack"]
+reason = "request and acknowledge of the lambda transfer, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "lambda shadow, stable while the request is open and copied when the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func", "ring"]
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[127]"]
+reason = "reserved result bit, tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["win_hash_data[38]", "win_hash_data[39]", "win_hash_data[42]", "win_hash_data[43]", "win_hash_data[44]", "win_hash_data[45]", "win_hash_data[46]", "win_hash_data[47]", "win_hash_data[48]", "win_hash_data[49]", "win_hash_data[50]", "win_hash_data[51]", "win_hash_data[52]", "win_hash_data[53]", "win_hash_data[54]", "win_hash_data[55]", "win_hash_data[56]", "win_hash_data[57]", "win_hash_data[58]", "win_hash_data[59]", "win_hash_data[60]", "win_hash_data[61]", "win_hash_data[62]", "win_hash_data[63]"]
+reason = "bits that the table operation format leaves unused"
