@@ -1,10 +1,12 @@
 # Battambang-ME build and sign-off
 
 SIGNOFF_CONFIG := signoff/bme.toml
+ODD_CONFIG := signoff/bme_odd.toml
 THREADS ?= 8
 PYTHON ?= python3
 
 .PHONY: help cases cases-check model-test bench ci ci-signoff ci-early signoff record
+.PHONY: odd-config odd-config-check odd-config-check-bad ir-odd
 
 help:
 	@echo "make cases       regenerate tests/cases from the reference model"
@@ -15,6 +17,7 @@ help:
 	@echo "make route       through detailed routing and GDS"
 	@echo "make views       hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order)"
 	@echo "make signoff     full rebuild and sign-off"
+	@echo "make ir-odd      IR drop with the bump rows of the odd copies of the stack"
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -55,17 +58,41 @@ ci-early:
 CI_RTL_THREADS ?= 6
 
 ci:
-	$(MAKE) --no-print-directory -j 5 -O ci-early model-test reset-xcheck ci-signoff
+	$(MAKE) --no-print-directory -j 5 -O ci-early model-test reset-xcheck ci-signoff odd-config-check
 
 # Full rebuild and sign-off: the flow to GDS, the views, our own checks, then the whole run
 # Every part runs whatever an earlier one gave, and make fails if any failed.
 signoff: eco views
 	@status=0; \
-	for target in checks scan-check liberty-check hold-classes; do \
+	for target in checks scan-check liberty-check hold-classes ir-odd; do \
 		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/bme || status=1; \
 	exit $$status
+
+# Odd copies of the stack
+# Copies 1, 3, 5 and 7 see the bump rows half a pitch off, VDD where copy 0
+# has VSS. Their configuration is bme.toml with copy 1's feed points, so it is
+# written from bme.toml and must differ from it in the sources lines alone.
+odd-config:
+	$(PYTHON) scripts/power_sources.py $(BME_RESULTS)/2_floorplan.odb --copy 1 --config $(SIGNOFF_CONFIG) > build/bme_odd.toml
+	mv build/bme_odd.toml $(ODD_CONFIG)
+
+odd-config-check:
+	mkdir -p build/checks
+	grep -v '^sources\.' $(SIGNOFF_CONFIG) > build/checks/bme_rest.toml
+	head -1 $(ODD_CONFIG) | grep -q '^# Written by scripts/power_sources.py from '
+	tail -n +2 $(ODD_CONFIG) | grep -v '^sources\.' | diff build/checks/bme_rest.toml -
+
+# The check once on a bad input, bme.toml with its shift mode renamed
+odd-config-check-bad:
+	mkdir -p build/checks/bad
+	sed 's/^name = "shift"/name = "scan"/' $(SIGNOFF_CONFIG) > build/checks/bad/bme.toml
+	! $(MAKE) --no-print-directory odd-config-check SIGNOFF_CONFIG=build/checks/bad/bme.toml > build/checks/bad/odd_config.log 2>&1
+	grep '^< name = "scan"' build/checks/bad/odd_config.log
+
+ir-odd: odd-config-check
+	signoff run $(ODD_CONFIG) --only ir -j $(THREADS) --out build/signoff/bme_odd
 
 # The same rebuild and sign-off, whose run writes its figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
