@@ -72,10 +72,11 @@ signoff: eco views
 
 # Odd copies of the stack
 # Copies 1, 3, 5 and 7 see the bump rows half a pitch off, VDD where copy 0
-# has VSS. Their configuration is bme.toml with copy 1's feed points, so it is
-# written from bme.toml and must differ from it in the sources lines alone.
+# has VSS. Copy 3 reads the largest drop of them, so its feed points stand for
+# all four. The configuration is written from bme.toml and must differ from it
+# in the sources lines alone.
 odd-config:
-	$(PYTHON) scripts/power_sources.py $(BME_RESULTS)/2_floorplan.odb --copy 1 --config $(SIGNOFF_CONFIG) > build/bme_odd.toml
+	$(PYTHON) scripts/power_sources.py $(BME_RESULTS)/2_floorplan.odb --copy 3 --config $(SIGNOFF_CONFIG) > build/bme_odd.toml
 	mv build/bme_odd.toml $(ODD_CONFIG)
 
 odd-config-check:

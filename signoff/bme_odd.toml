@@ -1,4 +1,4 @@
-# Written by scripts/power_sources.py from signoff/bme.toml, with the bump rows of copy 1
+# Written by scripts/power_sources.py from signoff/bme.toml, with the bump rows of copy 3
 include = "signoff/bme.limits.toml"
 design = "design.json"
 
@@ -16,8 +16,8 @@ gds = "build/$work/results/asap7/bme/$variant/6_final.gds"
 # Bumps of the chip: 16 um pads on a 50 um grid for each rail
 [power]
 # Written by scripts/power_sources.py from the floorplan database
-sources.VDD = [["M9", 30.960, 3.720], ["M9", 30.960, 7.720], ["M9", 30.960, 41.720], ["M9", 30.960, 45.720], ["M9", 30.960, 49.720], ["M9", 30.960, 53.720], ["M9", 30.960, 57.720], ["M9", 30.960, 91.720], ["M9", 30.960, 95.720], ["M9", 30.960, 99.720], ["M9", 30.960, 103.720], ["M9", 30.960, 107.720], ["M9", 74.160, 3.720], ["M9", 74.160, 7.720], ["M9", 74.160, 41.720], ["M9", 74.160, 45.720], ["M9", 74.160, 49.720], ["M9", 74.160, 53.720], ["M9", 74.160, 57.720], ["M9", 74.160, 91.720], ["M9", 74.160, 95.720], ["M9", 74.160, 99.720], ["M9", 74.160, 103.720], ["M9", 74.160, 107.720], ["M9", 117.360, 3.720], ["M9", 117.360, 7.720], ["M9", 117.360, 41.720], ["M9", 117.360, 45.720], ["M9", 117.360, 49.720], ["M9", 117.360, 53.720], ["M9", 117.360, 57.720], ["M9", 117.360, 91.720], ["M9", 117.360, 95.720], ["M9", 117.360, 99.720], ["M9", 117.360, 103.720], ["M9", 117.360, 107.720], ["M9", 182.160, 3.720], ["M9", 182.160, 7.720], ["M9", 182.160, 41.720], ["M9", 182.160, 45.720], ["M9", 182.160, 49.720], ["M9", 182.160, 53.720], ["M9", 182.160, 57.720], ["M9", 182.160, 91.720], ["M9", 182.160, 95.720], ["M9", 182.160, 99.720], ["M9", 182.160, 103.720], ["M9", 182.160, 107.720], ["M9", 225.360, 3.720], ["M9", 225.360, 7.720], ["M9", 225.360, 41.720], ["M9", 225.360, 45.720], ["M9", 225.360, 49.720], ["M9", 225.360, 53.720], ["M9", 225.360, 57.720], ["M9", 225.360, 91.720], ["M9", 225.360, 95.720], ["M9", 225.360, 99.720], ["M9", 225.360, 103.720], ["M9", 225.360, 107.720]]
-sources.VSS = [["M9", 49.360, 16.720], ["M9", 49.360, 20.720], ["M9", 49.360, 24.720], ["M9", 49.360, 28.720], ["M9", 49.360, 32.720], ["M9", 49.360, 66.720], ["M9", 49.360, 70.720], ["M9", 49.360, 74.720], ["M9", 49.360, 78.720], ["M9", 49.360, 82.720], ["M9", 49.360, 116.720], ["M9", 49.360, 120.720], ["M9", 49.360, 124.720], ["M9", 92.560, 16.720], ["M9", 92.560, 20.720], ["M9", 92.560, 24.720], ["M9", 92.560, 28.720], ["M9", 92.560, 32.720], ["M9", 92.560, 66.720], ["M9", 92.560, 70.720], ["M9", 92.560, 74.720], ["M9", 92.560, 78.720], ["M9", 92.560, 82.720], ["M9", 92.560, 116.720], ["M9", 92.560, 120.720], ["M9", 92.560, 124.720], ["M9", 157.360, 16.720], ["M9", 157.360, 20.720], ["M9", 157.360, 24.720], ["M9", 157.360, 28.720], ["M9", 157.360, 32.720], ["M9", 157.360, 66.720], ["M9", 157.360, 70.720], ["M9", 157.360, 74.720], ["M9", 157.360, 78.720], ["M9", 157.360, 82.720], ["M9", 157.360, 116.720], ["M9", 157.360, 120.720], ["M9", 157.360, 124.720], ["M9", 200.560, 16.720], ["M9", 200.560, 20.720], ["M9", 200.560, 24.720], ["M9", 200.560, 28.720], ["M9", 200.560, 32.720], ["M9", 200.560, 66.720], ["M9", 200.560, 70.720], ["M9", 200.560, 74.720], ["M9", 200.560, 78.720], ["M9", 200.560, 82.720], ["M9", 200.560, 116.720], ["M9", 200.560, 120.720], ["M9", 200.560, 124.720], ["M9", 243.760, 16.720], ["M9", 243.760, 20.720], ["M9", 243.760, 24.720], ["M9", 243.760, 28.720], ["M9", 243.760, 32.720], ["M9", 243.760, 66.720], ["M9", 243.760, 70.720], ["M9", 243.760, 74.720], ["M9", 243.760, 78.720], ["M9", 243.760, 82.720], ["M9", 243.760, 116.720], ["M9", 243.760, 120.720], ["M9", 243.760, 124.720]]
+sources.VDD = [["M9", 30.960, 3.160], ["M9", 30.960, 7.160], ["M9", 30.960, 41.160], ["M9", 30.960, 45.160], ["M9", 30.960, 49.160], ["M9", 30.960, 53.160], ["M9", 30.960, 57.160], ["M9", 30.960, 91.160], ["M9", 30.960, 95.160], ["M9", 30.960, 99.160], ["M9", 30.960, 103.160], ["M9", 30.960, 107.160], ["M9", 74.160, 3.160], ["M9", 74.160, 7.160], ["M9", 74.160, 41.160], ["M9", 74.160, 45.160], ["M9", 74.160, 49.160], ["M9", 74.160, 53.160], ["M9", 74.160, 57.160], ["M9", 74.160, 91.160], ["M9", 74.160, 95.160], ["M9", 74.160, 99.160], ["M9", 74.160, 103.160], ["M9", 74.160, 107.160], ["M9", 117.360, 3.160], ["M9", 117.360, 7.160], ["M9", 117.360, 41.160], ["M9", 117.360, 45.160], ["M9", 117.360, 49.160], ["M9", 117.360, 53.160], ["M9", 117.360, 57.160], ["M9", 117.360, 91.160], ["M9", 117.360, 95.160], ["M9", 117.360, 99.160], ["M9", 117.360, 103.160], ["M9", 117.360, 107.160], ["M9", 182.160, 3.160], ["M9", 182.160, 7.160], ["M9", 182.160, 41.160], ["M9", 182.160, 45.160], ["M9", 182.160, 49.160], ["M9", 182.160, 53.160], ["M9", 182.160, 57.160], ["M9", 182.160, 91.160], ["M9", 182.160, 95.160], ["M9", 182.160, 99.160], ["M9", 182.160, 103.160], ["M9", 182.160, 107.160], ["M9", 225.360, 3.160], ["M9", 225.360, 7.160], ["M9", 225.360, 41.160], ["M9", 225.360, 45.160], ["M9", 225.360, 49.160], ["M9", 225.360, 53.160], ["M9", 225.360, 57.160], ["M9", 225.360, 91.160], ["M9", 225.360, 95.160], ["M9", 225.360, 99.160], ["M9", 225.360, 103.160], ["M9", 225.360, 107.160]]
+sources.VSS = [["M9", 49.360, 16.160], ["M9", 49.360, 20.160], ["M9", 49.360, 24.160], ["M9", 49.360, 28.160], ["M9", 49.360, 32.160], ["M9", 49.360, 66.160], ["M9", 49.360, 70.160], ["M9", 49.360, 74.160], ["M9", 49.360, 78.160], ["M9", 49.360, 82.160], ["M9", 49.360, 116.160], ["M9", 49.360, 120.160], ["M9", 49.360, 124.160], ["M9", 92.560, 16.160], ["M9", 92.560, 20.160], ["M9", 92.560, 24.160], ["M9", 92.560, 28.160], ["M9", 92.560, 32.160], ["M9", 92.560, 66.160], ["M9", 92.560, 70.160], ["M9", 92.560, 74.160], ["M9", 92.560, 78.160], ["M9", 92.560, 82.160], ["M9", 92.560, 116.160], ["M9", 92.560, 120.160], ["M9", 92.560, 124.160], ["M9", 157.360, 16.160], ["M9", 157.360, 20.160], ["M9", 157.360, 24.160], ["M9", 157.360, 28.160], ["M9", 157.360, 32.160], ["M9", 157.360, 66.160], ["M9", 157.360, 70.160], ["M9", 157.360, 74.160], ["M9", 157.360, 78.160], ["M9", 157.360, 82.160], ["M9", 157.360, 116.160], ["M9", 157.360, 120.160], ["M9", 157.360, 124.160], ["M9", 200.560, 16.160], ["M9", 200.560, 20.160], ["M9", 200.560, 24.160], ["M9", 200.560, 28.160], ["M9", 200.560, 32.160], ["M9", 200.560, 66.160], ["M9", 200.560, 70.160], ["M9", 200.560, 74.160], ["M9", 200.560, 78.160], ["M9", 200.560, 82.160], ["M9", 200.560, 116.160], ["M9", 200.560, 120.160], ["M9", 200.560, 124.160], ["M9", 243.760, 16.160], ["M9", 243.760, 20.160], ["M9", 243.760, 24.160], ["M9", 243.760, 28.160], ["M9", 243.760, 32.160], ["M9", 243.760, 66.160], ["M9", 243.760, 70.160], ["M9", 243.760, 74.160], ["M9", 243.760, 78.160], ["M9", 243.760, 82.160], ["M9", 243.760, 116.160], ["M9", 243.760, 120.160], ["M9", 243.760, 124.160]]
 
 [[mode]]
 name = "func"
