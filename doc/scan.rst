@@ -84,6 +84,15 @@ Each ``scan_in`` gets a buffer at its pin, as every other input does. Each
 ``scan_out`` is driven from the last QN through a buffer at its pin, and the
 tie cells that held it low are removed.
 
+Once the clock tree is built, flow/scripts/scan_restitch.tcl orders each
+chain again, with the same flops, leaf buffer by leaf buffer. A shift link
+inside one leaf sees almost no skew. A link into a leaf that is clocked later
+than its own needs hold delay, so the leaves are visited from the latest
+clock arrival at FF down, nearest first among the leaves within 5 ps
+(``BME_SCAN_LEAF_SKEW``) of the latest one left. No link then runs into a leaf
+clocked more than 5 ps later, and shift setup has nanoseconds to spare at
+100 MHz.
+
 No chain may end on the first stage of a synchronizer, which is the
 ``first_stage`` register of each ``bme_sync`` and ``bme_reset_sync``
 (``u_core_reset_sync``, ``u_ring.u_ring_reset_sync``, ``u_ring.u_ack_sync``
