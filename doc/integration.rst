@@ -84,8 +84,9 @@ one grid, which the stack check confirms at every abutment.
 The static IR drop is at most 2% per rail for the block, counted from the
 chip's bumps down to the cells. We assume 16 um pads on a 50 um pitch for each
 rail, VDD pads at ``(25 + 50 i, 25 + 50 j)`` um and VSS pads at
-``(50 + 50 i, 50 + 50 j)`` um in the copy's own coordinates, each feeding the
-nearest strap of its rail (scripts/power_sources.py). The drop of the bumps
+``(50 + 50 i, 50 + 50 j)`` um in the coordinates of copy 0, at the foot of
+the stack, each feeding the nearest strap of its rail
+(scripts/power_sources.py). The drop of the bumps
 and package above them is the chip's own share of its limit.
 
 .. list-table::
@@ -112,13 +113,93 @@ power, 62.4 mW at TT, so it is an estimate (the SRAMs have a typical view
 only). The worst VDD point is at a hash table SRAM (``u_hash_r1_b1``), and the
 worst VSS point is at a node buffer of the clock tree (``clk_node_1``).
 
-Note that 125.28 um is not a multiple of 50 um. With one bump grid over the
-whole stack, placed as assumed for copy 0, the rows fall within 1.7 um of the
-assumed ones in copies 2, 4 and 6, but about 25 um off in copies 1, 3, 5
-and 7. There the VDD rows lie near y 0, 50 and 100 um and the VSS rows near
-25, 75 and 125 um, where copy 0 has the other rail. Only copy 0's bump positions were analysed, and the odd
-copies' were not. The chip must either give every copy the rows assumed here
-or have the odd copies analysed.
+Note that 125.28 um is not a multiple of 50 um. Copy k stands at y = 125.28 k
+um, so a bump row at height Y over the chip crosses it at Y - 125.28 k. Since
+125.28 um is two pitches and 25.28 um, each copy sees the rows 25.28 um lower
+than the copy below it, modulo the pitch. The even copies therefore see the
+rows within 1.7 um of copy 0's, and the odd copies about 25 um off, with VDD
+near y 0, 50 and 100 um and VSS near 25, 75 and 125 um, where copy 0 has the
+other rail. For copy 1, the VDD row at 125 um over the chip falls at
+125 - 125.28 = -0.28 um, and the next ones at 49.72 and 99.72 um. The columns
+are the same in every copy, because the copies stand in R0 one above the
+other. A pad that overhangs an abutment feeds each copy over the part that
+lies on its die.
+
+scripts/power_sources.py writes the feed points of any copy (``--copy K``).
+signoff/bme_odd.toml is bme.toml with the feed points of copy 3, the worst of
+the odd copies, and ``make ir-odd``, which is part of ``make signoff``, runs
+its ir check. Run ir_phases ran sign-off's ir check with the feed points of
+every copy on the release 1.0 database (commit 53e530c), and for copy 0 it
+gave release_full's figures exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - rows moved down (um)
+     - VDD rows (y, um)
+     - VSS rows (y, um)
+     - VDD worst drop
+     - VSS worst drop
+   * - 0
+     - 0
+     - 25, 75, 125
+     - 50, 100
+     - 7.70 mV, 1.10%
+     - 10.24 mV, 1.46%
+   * - 1
+     - 25.28
+     - -0.28, 49.72, 99.72
+     - 24.72, 74.72, 124.72
+     - 6.70 mV, 0.96%
+     - 12.30 mV, 1.76%
+   * - 2
+     - 0.56
+     - 24.44, 74.44, 124.44
+     - -0.56, 49.44, 99.44
+     - 7.29 mV, 1.04%
+     - 9.40 mV, 1.34%
+   * - 3
+     - 25.84
+     - -0.84, 49.16, 99.16
+     - 24.16, 74.16, 124.16
+     - 6.85 mV, 0.98%
+     - 12.59 mV, 1.80%
+   * - 4
+     - 1.12
+     - 23.88, 73.88, 123.88
+     - -1.12, 48.88, 98.88
+     - 7.66 mV, 1.09%
+     - 9.51 mV, 1.36%
+   * - 5
+     - 26.40
+     - -1.40, 48.60, 98.60
+     - 23.60, 73.60, 123.60
+     - 6.92 mV, 0.99%
+     - 9.71 mV, 1.39%
+   * - 6
+     - 1.68
+     - 23.32, 73.32, 123.32
+     - -1.68, 48.32, 98.32
+     - 8.73 mV, 1.25%
+     - 9.57 mV, 1.37%
+   * - 7
+     - 26.96
+     - -1.96, 48.04, 98.04
+     - 23.04, 73.04, 123.04
+     - 7.09 mV, 1.01%
+     - 10.46 mV, 1.49%
+
+Every copy meets the limit on both rails, so the chip can carry the assumed
+bump grid over the whole stack. The odd copies read less than copy 0 on VDD
+and more on VSS. Their worst VSS point is the hash table SRAM
+``u_hash_r0_b0`` at (32.12, 101.90) um, about 27 um above the VSS row near
+y 74 um, where copy 0 has a row at y 100 um. Copy 3 is the worst of the stack
+and leaves 0.20 points of the limit (1.41 mV) on VSS. That margin is small.
+With a feed point every 1 um in place of 4 um, the worst drops moved by -0.6
+to +1.2 mV, and copy 1 read 13.48 mV (1.93%) on VSS. Each copy was solved
+alone, with ideal bumps at the feed points on its own die (see the run record
+of ir_phases).
 
 Clocks
 ------
