@@ -546,6 +546,42 @@ arrivals after global route spread from 280 to 320 ps, and our clock check
 read 319.5 ps of insertion and 75.4 ps of skew (runs/clock_tree_designed.rst).
 The 80 ps limit leaves little room: the derates alone take 30 ps of it.
 
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired twice, after the tree on placement parasitics and at global
+route on global routing parasitics, each time to a margin above the 8 ps of
+hold uncertainty. The margin covers the gap between the flow's estimate and
+sign-off's extracted slack at FF, which depends on the kind of path, so each
+class of endpoint gets its own (flow/scripts/hold_repair.tcl). The gaps were
+measured on run release_full (runs/hold_gap.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - gap at global route, p99 and largest (ps)
+     - margin (ps)
+   * - shift links (SI pins)
+     - 8,429
+     - 4.8, 13.1
+     - 10
+   * - core inputs
+     - 1,415
+     - 13.4, 18.4
+     - 18
+   * - register paths and SRAM inputs
+     - 7,862
+     - 6.6, 17.9 (registers), 22.1, 26.7 (SRAM inputs)
+     - 20
+
+A shift link has no cell that the timing ECO could slow, so its margin covers
+most of the largest gap. SRAM inputs keep the 20 ps that left every one of
+them at 5 ps or more at sign-off in release_full. Only the hold passes may use
+the kit's delay cells (HB1xp67 to HB4xp67), and the repair picks HB4xp67, the
+most delay per area.
+
 Power grid
 ~~~~~~~~~~
 
