@@ -356,17 +356,14 @@ the clock of hop 3 alone, about 1.5 mm of M5, took hop 3's hold to -547.4 ps
 at SS and -246.5 ps at FF, and no other hop failed.
 
 Note that ``ring_clk_in`` drives one BUFx24 (``ring_clk_root``), and the ring
-clock's tree hangs below it. cts.tcl places the buffer 3 um inside the core
-above the pin, but in run release_full it stands at (202.9, 62.1) um after the
-clock tree step, so the pin still drives about 65 um of M5 and M6. The model
-gives the wire and the buffer's input as one lumped capacitance of 8.6 fF. The
-delay of the driver into it is overstated, so the forwarded delays above are
-slightly late, which makes the hold figures pessimistic. The Liberty check of
-run release_full finds the model's forwarded clock (``ring_clk_in`` falling to
-``ring_clk_out`` falling, the worst clock-to-output arc at every corner) later
-than the routed macro's own timing by 2.0 ps (late model) and 2.8 ps (early
-model) at SS, 2.4 and 2.8 ps at TT, and 2.2 and 2.5 ps at FF. That leaves
-about 7 ps of the 10 ps limit.
+clock's tree hangs below it. flow/scripts/ring_clock.tcl places the buffer in
+the first row right above the pin and fixes it before placement, so that
+neither the placer nor the tree builder moves it. In run release_11 it stands
+at (199.48, 2.16) um, 2.2 um from the pin, where release_full had it 62 um
+north. The Liberty check of run release_11 finds the model's forwarded clock
+(``ring_clk_in`` to ``ring_clk_out``) within 0.2 ps of the routed macro's own
+timing in the late model and within 1.4 ps in the early one at SS (0.2 and
+0.9 ps at TT, 0.1 and 0.7 ps at FF), against 2.0 to 2.8 ps in release_full.
 
 Resets
 ------

@@ -125,3 +125,57 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 0 (sign-off DRC)
      - 16,913 with macros (57%)
+   * - hold_gap
+     - 75506c8
+     - hold slack at FF, flow estimates against sign-off's extraction, on release_full's databases
+     - \-
+     - \-
+     - gap p99 4.8 (shift links), 13.4 (core inputs), 6.6 (registers), 22.1 (SRAM inputs)
+     - \-
+     - \-
+     - \-
+   * - ir_phases
+     - 53e530c (database), fdcea64 (configurations)
+     - sign-off's ir check on release_full's database with the bump rows of all eight copies
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst 1.10/1.46% (VDD/VSS) at copy 0, 0.98/1.80% at copy 3
+   * - equiv_row_sum
+     - d7d2475
+     - synthesis and sign-off's rtl check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 of 8,510 points on random cycles (148 before), 52,455 logic cells (+149)
+   * - ring_clock_buffer
+     - dd5fb07
+     - tree stage on release_full's synthesis
+     - \-
+     - \-
+     - +14.86 (estimated, after the tree)
+     - \-
+     - \-
+     - ring pin buffer 2.2 um from ring_clk_in (62.1 um before)
+   * - hold_trial (hold_recovery)
+     - 004c83d
+     - tree and global route on release_full's placement
+     - +0.36 (estimated)
+     - 0
+     - +3.0 (estimated, after repair)
+     - 0
+     - \-
+     - 16,487 with macros; 1,315 hold cells against 7,789
+   * - release_11
+     - fdcea64
+     - make record from an empty build folder, GDS and whole sign-off run
+     - +25.2 (sign-off, every mode)
+     - 0
+     - +5.24 (sign-off, func and shift)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 16,524 with macros (55%); 1,725 hold cells; SIGNOFF FAIL on clock pin slew at TT (68.6 ps against 60)
