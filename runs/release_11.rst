@@ -183,6 +183,22 @@ left to random cycles.
      - 52,306
      - 52,455
 
+One quick trial (run ring_tree_trial) tested whether the tree builder's own
+options can keep the synchronizer near its driver. The tree stage ran again on
+release_11's placement with ``CTS_ARGS`` given on the make command line and
+``-sink_clustering_size 12 -sink_clustering_max_diameter 25`` in place of 40
+and 50. The tree builder built the same H-tree for the ring clock's 35
+sinks::
+
+    [INFO CTS-0029]  Register sinks will be clustered in groups of up to 12 and with maximum cluster diameter of 25.0 um.
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The two flops stayed on ``clkbuf_2_2_0_ring_clk_root_out_regs`` at y 90.7 um.
+With placement parasitics, the slew at their clock pins was unchanged at
+58.6 ps, the worst of every clock pin (the worst ``clk`` pin read 40.5 ps),
+against 68.6 ps at TT in sign-off. The options do not reach so small a tree,
+so the fix must build the ring clock's leaves in cts.tcl.
+
 runs/signoff.csv holds this run's figures. Beside it, CI's test command
 (``make ci``) ran in a clean clone of commit fdcea64 with four flow threads
 and passed in 22 min.

@@ -179,3 +179,12 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 0 (router and sign-off DRC)
      - 16,524 with macros (55%); 1,725 hold cells; SIGNOFF FAIL on clock pin slew at TT (68.6 ps against 60)
+   * - ring_tree_trial (release_11)
+     - 4b2cc59, CTS_ARGS on the command line
+     - tree stage on release_11's placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ring synchronizer still on a buffer 80 um away; slew 58.6 ps estimated, unchanged
