@@ -170,10 +170,12 @@ The proofs leave these out:
 Netlist against RTL
 -------------------
 
-The rtl sign-off check was run on a fresh synthesis of commit e19faae, with
-the synthesized netlist standing in for the final one. It passes with no
-``[[retimed]]`` entry, and every cost-stage register is proved. 148 of
-26,437 compare points still rest on 20,000 random cycles, because the proof
-did not decide them: the ``row_sum`` registers of the refinement array (131)
-and of the pairing unit (17). The routed database has not been rebuilt from
-this commit, so the check has not been run on its final netlist.
+The rtl sign-off check proves every point on the routed netlist of run
+release_11: 8,510 of 8,510 next states, with no ``[[retimed]]`` entry and none
+left to random cycles. Up to release 1.0, 148 or 149 points, all ``row_sum``
+registers of the refinement array and the pairing unit, rested on 20,000
+random cycles. Flattened before ``alumacc``, ``wreduce`` had narrowed the first
+partial sum of each row but left its reader with explicit zero bits, so the
+sum's eight-operand tree no longer matched the RTL's. The synthesis hook
+flow/scripts/synth_canonicalize.tcl narrows both modules before flattening
+(runs/equiv_row_sum.rst).
