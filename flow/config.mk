@@ -75,6 +75,16 @@ export BME_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
 # a trunk buffer every 160 um from the clk pin.
 export BME_CLOCK_LEAF_SIZE = 32
 export BME_CLOCK_LEAF_SPAN = 40
+# A leaf is also cut when its registers times its span exceed 960 um (32
+# registers over 30 um). In run release_11 the seven leaves of 32 registers
+# over 37.5 to 39.8 um (products 1,200 to 1,274) read 33 to 61 ps of clock pin
+# slew at TT on sign-off's extraction, against 60 allowed, and each of the
+# other 471 leaves (products up to 1,125) read 36 ps or less.
+export BME_CLOCK_LEAF_LOAD = 960
+# The ring clock's registers get leaves of their own, at most 12 within 20 um.
+export BME_RING_LEAF = BUFx6f_ASAP7_75t_SL
+export BME_RING_LEAF_SIZE = 12
+export BME_RING_LEAF_SPAN = 20
 export BME_CLOCK_GATE_LEAVES = 6
 export BME_CLOCK_GATE_SPAN = 80
 export BME_CLOCK_TAP_GATES = 16

@@ -30,7 +30,7 @@ proc bme_clock_output {inst} {
 proc bme_role {inst} {
   set name [$inst getName]
   foreach {pattern role} {clk_trunk_* trunk clk_node_* node clk_delay_* delay clk_group_* group
-                          clk_leaf_* leaf ring_clk_root ring clkbuf_* ring} {
+                          clk_leaf_* leaf ring_clk_root ring ring_leaf_* ring clkbuf_* ring} {
     if {[string match $pattern $name]} {
       return $role
     }

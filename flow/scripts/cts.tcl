@@ -28,6 +28,7 @@ set group_master [bme_master $::env(BME_CLOCK_GROUP)]
 set trunk_master [bme_master $::env(BME_TRUNK_BUFFER)]
 set leaf_size $::env(BME_CLOCK_LEAF_SIZE)
 set leaf_span [expr {$::env(BME_CLOCK_LEAF_SPAN) * $dbu}]
+set leaf_load [expr {$::env(BME_CLOCK_LEAF_LOAD) * double($dbu)}]
 set gate_leaves $::env(BME_CLOCK_GATE_LEAVES)
 set gate_span [expr {$::env(BME_CLOCK_GATE_SPAN) * $dbu}]
 set tap_gates $::env(BME_CLOCK_TAP_GATES)
@@ -88,14 +89,20 @@ proc bme_halves {items} {
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
-proc bme_clusters {items max_count max_span} {
+# A cluster is also cut when its count times its span (the product of its
+# pins and its half perimeter in DBU) exceeds max_load: the wire's resistance
+# grows with the span and its load with both, so the slew at the far pins
+# follows roughly their product.
+proc bme_clusters {items max_count max_span {max_load 0}} {
   lassign [bme_extent $items] width height
-  if {[llength $items] <= $max_count && $width + $height <= $max_span} {
+  set span [expr {$width + $height}]
+  if {[llength $items] <= 1 || ([llength $items] <= $max_count && $span <= $max_span
+      && ($max_load == 0 || [llength $items] * double($span) <= $max_load))} {
     return [list $items]
   }
   set clusters {}
   foreach half [bme_halves $items] {
-    lappend clusters {*}[bme_clusters $half $max_count $max_span]
+    lappend clusters {*}[bme_clusters $half $max_count $max_span $max_load]
   }
   return $clusters
 }
@@ -190,7 +197,7 @@ foreach group $groups {
       lappend registers $sink
     }
   }
-  foreach cluster [bme_clusters $registers $leaf_size $leaf_span] {
+  foreach cluster [bme_clusters $registers $leaf_size $leaf_span $leaf_load] {
     lassign [bme_centroid $cluster] x y
     lappend leaves [list $x $y $cluster]
   }
@@ -322,5 +329,49 @@ if {[$ring_net getName] ne "ring_clk_root_out" && ![$ring_net rename ring_clk_ro
   error "cts: cannot name the net of ring_clk_root/Y ring_clk_root_out"
 }
 $ring_net setSigType CLOCK
+
+# Ring clock leaves
+# The tree builder clusters by its own rule, and with the pin buffer at the
+# south pin it hung the two flops of the ring reset synchronizer, beside that
+# pin, on a buffer 80 um north of them (68.6 ps of slew at TT in run
+# release_11). Its clustering options did not change that (run
+# ring_tree_trial). So the ring's registers are cut into leaves here, by the
+# same median cuts as clk's, and the tree builder builds only the levels from
+# ring_clk_root_out down to these leaf buffers and the ring_clk_out buffer.
+set ring_leaf_master [bme_master $::env(BME_RING_LEAF)]
+set ring_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  # The database escapes brackets in names, and the timer does not.
+  dict set ring_clock_pins [string map {\\ ""} [get_full_name $pin]] 1
+}
+set ring_registers {}
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {![dict exists $ring_clock_pins $name]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  lappend ring_registers [list $x $y $iterm]
+}
+set ring_leaves 0
+foreach cluster [bme_clusters $ring_registers $::env(BME_RING_LEAF_SIZE) \
+    [expr {$::env(BME_RING_LEAF_SPAN) * $dbu}]] {
+  lassign [bme_centroid $cluster] x y
+  set leaf_net [bme_buffer $ring_leaf_master ring_leaf_$ring_leaves $ring_net $x $y]
+  incr ring_leaves
+  foreach sink $cluster {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+}
+puts [format "cts: %d ring clock registers on %d leaf buffers, %d other loads left on ring_clk_root_out" \
+  [llength $ring_registers] $ring_leaves [expr {[llength [$ring_net getITerms]] - 1 - $ring_leaves}]]
+if {$ring_leaves == 0} {
+  error "cts: no ring clock register found on ring_clk_root_out"
+}
 
 global_connect

@@ -103,15 +103,17 @@ point with none left to random cycles, the ring clock's pin buffer stands
 2.2 um from its pin, and both bump phases of the stack pass the IR drop
 limit.
 
-Open: sign-off fails at this commit on the clock pin slew at TT (row
-`bme:clocks:slew/*` of signoff/pending). The tree builder hung the ring reset
-synchronizer's two flops, at the south edge, on a ring clock buffer 80 um
-north of them, once the ring clock's pin buffer stood at its pin, and one
-`clk` leaf of 32 flops reads 61.2 ps. The timing ECO has no faster cell of
-the same outline for these SLVT clock buffers. The fix belongs in the tree
-(cts.tcl building the ring clock's leaves as it builds `clk`'s, and some slew
-margin on the `clk` leaves at TT) and needs a new build; it was not tried
-here. Release 1.0 (commit 53e530c) remains the signed-off release.
+Open: release_11 failed sign-off on the clock pin slew at TT. The tree
+builder hung the ring reset synchronizer's two flops, at the south edge, on a
+ring clock buffer 80 um north of them, once the ring clock's pin buffer stood
+at its pin, and one `clk` leaf of 32 flops over 39.8 um read 61.2 ps. From
+this commit cts.tcl cuts the ring clock's registers into leaves of its own
+and also cuts a `clk` leaf whose registers times span exceed 960 um; on
+release_11's placement (run leaf_trial) the worst estimated clock pin slew
+fell from 58.6 to 31.4 ps. The figures above are still release_11's, and
+this commit is not signed off until a full rebuild passes; the row
+`bme:clocks:slew/*` is taken out of signoff/pending for that rebuild.
+Release 1.0 (commit 53e530c) remains the signed-off release.
 
 Weaknesses found and not fixed: the skew of our clock check (70.7 ps) is
 close to its 80 ps limit, and 30 ps of it comes from the derates alone; the
