@@ -188,3 +188,12 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - \-
      - ring synchronizer still on a buffer 80 um away; slew 58.6 ps estimated, unchanged
+   * - leaf_trial
+     - 36ad311, at four threads
+     - tree and global route on release_11's placement
+     - +0.84 (estimated)
+     - 0
+     - +10.04 (estimated)
+     - 0
+     - \-
+     - 16,524.8 with macros; 1,608 hold cells after the tree; worst clock pin slew 31.4 ps estimated (ring synchronizer 10.7, was 58.6)
