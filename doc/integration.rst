@@ -360,7 +360,13 @@ clock's tree hangs below it. flow/scripts/ring_clock.tcl places the buffer in
 the first row right above the pin and fixes it before placement, so that
 neither the placer nor the tree builder moves it. In run release_11 it stands
 at (199.48, 2.16) um, 2.2 um from the pin, where release_full had it 62 um
-north. The Liberty check of run release_11 finds the model's forwarded clock
+north. The ring clock's 35 registers hang on eight BUFx6f leaf buffers that
+cts.tcl places at the centroids of clusters of at most 12 registers within
+20 um, as it does for ``clk``, and the tree builder builds only the levels
+from the pin buffer to those leaves and to the ``ring_clk_out`` output
+buffer. Before that, the tree builder clustered the registers itself and
+hung the ring reset synchronizer, beside the south pin, on a buffer 80 um
+away (run release_11, 68.6 ps of clock slew at TT). The Liberty check of run release_11 finds the model's forwarded clock
 (``ring_clk_in`` to ``ring_clk_out``) within 0.2 ps of the routed macro's own
 timing in the late model and within 1.4 ps in the early one at SS (0.2 and
 0.9 ps at TT, 0.1 and 0.7 ps at FF), against 2.0 to 2.8 ps in release_full.

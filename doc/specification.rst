@@ -501,8 +501,10 @@ path: a BUFx24 at the ``clk`` pin, one wire to the root, a binary tree of
 equal depth to eight taps, a clock gate (or a group buffer for the ungated
 registers and the SRAMs), one leaf buffer and the register. Clock gates are
 split by placement region, so that no gate drives more than six leaves within
-80 um, and a leaf takes at most 32 registers within 40 um (half perimeter).
-Each SRAM, whose clock pin is 25 fF against a register's 0.46 fF, has a leaf
+80 um, and a leaf takes at most 32 registers within 40 um (half perimeter),
+and no more than registers times span of 960 um: the slew at a leaf's far
+pins follows its wire's resistance, which grows with the span, times its
+load, which grows with both (runs/leaf_trial.rst). Each SRAM, whose clock pin is 25 fF against a register's 0.46 fF, has a leaf
 of its own. The stage delays at SS, from the tree of run cts_trial with clock
 wires on M5 (19.3 ohm/um and 0.17 fF/um in the platform's RC table), are
 these, with the late derate:
