@@ -116,10 +116,22 @@ proc bme_path_cells {path_end} {
   return $insts
 }
 
+# A swap for hold must not add a slew or capacitance miss. In run release_11b
+# the delay-cell step made the BUFx2 that drives the 150 um wire from
+# scan_in[6] to its chain's first flop an HB2xp67, and sign-off then read
+# 370 ps of slew at SS on that flop's SI (320 allowed). Every hold swap is
+# therefore taken back when it raises either count over the whole block, at
+# every corner loaded.
+proc bme_electrical_count {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+
 proc bme_hold_slack {endpoint} {
   [lindex [find_timing_paths -path_delay min -to $endpoint -group_path_count 1] 0] slack
 }
 
+set electrical [bme_electrical_count]
+puts "eco_timing: $electrical slew and capacitance misses before the hold swaps"
 set swapped 0
 set refused 0
 set tried [dict create]
@@ -141,7 +153,8 @@ foreach endpoint [bme_hold_ends $hold_margin] {
         continue
       }
       set new_slack [bme_hold_slack $endpoint]
-      if {$new_slack > $slack && [sta::worst_slack_cmd max] >= $setup_floor} {
+      if {$new_slack > $slack && [sta::worst_slack_cmd max] >= $setup_floor
+          && [bme_electrical_count] <= $electrical} {
         set slack $new_slack
         incr swapped
         set progress 1
@@ -175,16 +188,19 @@ foreach endpoint [bme_hold_ends $hold_margin] {
     dict set tried "[get_full_name $inst] HB" 1
     replace_cell $inst $delay_master
     set new_slack [bme_hold_slack $endpoint]
-    if {$new_slack > $slack && [sta::worst_slack_cmd max] >= $setup_floor} {
+    if {$new_slack > $slack && [sta::worst_slack_cmd max] >= $setup_floor
+        && [bme_electrical_count] <= $electrical} {
       set slack $new_slack
       incr delayed
       puts "eco_timing: [get_full_name $inst] to HB2xp67, hold at [get_full_name $endpoint] [format %.2f [expr {$slack * 1e12}]] ps"
     } else {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      puts "eco_timing: [get_full_name $inst] to HB2xp67 taken back, hold at [get_full_name $endpoint] [format %.2f [expr {$new_slack * 1e12}]] ps, [bme_electrical_count] slew and capacitance misses"
     }
   }
 }
 puts "eco_timing: hold, $delayed buffers made delay cells"
+puts "eco_timing: [bme_electrical_count] slew and capacitance misses after the hold swaps, $electrical before"
 
 puts "eco_timing: after"
 report_worst_slack -max
