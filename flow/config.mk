@@ -100,6 +100,15 @@ export CTS_ARGS = -clk_nets ring_clk_root_out -sink_clustering_enable -repair_cl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 
+# Slew margin of the stock repair_design (after placement and at global
+# route): it aims 25% under the Liberty limit, 240 ps of the 320 ps at SS. In
+# run release_11b a 121 um scan link that the global route's estimate read at
+# 291.7 ps read 382.3 ps in the flow's extraction of the routed block, 1.31
+# times as much; the 52 input pins of other nets estimated over 240 ps read
+# 0.77 to 1.11 times their estimate at sign-off. On release_11b's tree the margin put 62 buffers on 33 nets
+# at global route, for 12.8 um2 (run slew_margin_trial).
+export SLEW_MARGIN = 25
+
 # Hold repair (hold_repair.tcl, after the tree and at global route)
 # Only the hold repair may use the delay cells. Margins are by endpoint class,
 # from the gap between the flow's estimate and sign-off's extraction at FF in
