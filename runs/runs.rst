@@ -197,3 +197,12 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - \-
      - 16,524.8 with macros; 1,608 hold cells after the tree; worst clock pin slew 31.4 ps estimated (ring synchronizer 10.7, was 58.6)
+   * - release_11b
+     - 36ad311
+     - make record from an empty build folder, GDS and whole sign-off run
+     - +18.5 (sign-off, every mode)
+     - 0
+     - +3.01 (sign-off, func and shift)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 16,524.8 with macros; 1,690 hold cells; clock pin slew 39.3 ps; SIGNOFF FAIL on slew at SS (370.1 ps against 320 on three scan pins)
