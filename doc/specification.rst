@@ -584,6 +584,14 @@ them at 5 ps or more at sign-off in release_full. Only the hold passes may use
 the kit's delay cells (HB1xp67 to HB4xp67), and the repair picks HB4xp67, the
 most delay per area.
 
+The timing ECO on the routed block (flow/scripts/eco_timing.tcl) swaps cells
+of the same outline only. A swap for hold stands only while setup stays met
+and the block's count of slew and capacitance misses does not rise: a
+delay cell is a weak driver, and on a long wire it breaks the slew limit
+(run release_11b). The stock repair_design aims 25% under the Liberty slew
+limit, since the global route's estimate read a routed scan link 1.31 times
+too low (runs/release_11b.rst).
+
 Power grid
 ~~~~~~~~~~
 
