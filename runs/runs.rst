@@ -206,3 +206,12 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 0 (router and sign-off DRC)
      - 16,524.8 with macros; 1,690 hold cells; clock pin slew 39.3 ps; SIGNOFF FAIL on slew at SS (370.1 ps against 320 on three scan pins)
+   * - slew_margin_trial (release_11b)
+     - 7e2dda1 and the ECO at HEAD, SLEW_MARGIN on the command line
+     - global route to final report and timing ECO on release_11b's tree; sign-off electrical only
+     - +24.86 (flow's final report)
+     - 0
+     - +3.30 (flow's final report)
+     - 0
+     - 0 (router)
+     - 16,537.6 with macros (+12.8); sign-off slew 0 pins over, worst 305.3 ps at FF

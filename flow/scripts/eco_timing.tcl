@@ -188,14 +188,15 @@ foreach endpoint [bme_hold_ends $hold_margin] {
     dict set tried "[get_full_name $inst] HB" 1
     replace_cell $inst $delay_master
     set new_slack [bme_hold_slack $endpoint]
+    set new_electrical [bme_electrical_count]
     if {$new_slack > $slack && [sta::worst_slack_cmd max] >= $setup_floor
-        && [bme_electrical_count] <= $electrical} {
+        && $new_electrical <= $electrical} {
       set slack $new_slack
       incr delayed
       puts "eco_timing: [get_full_name $inst] to HB2xp67, hold at [get_full_name $endpoint] [format %.2f [expr {$slack * 1e12}]] ps"
     } else {
       replace_cell $inst [lindex [get_lib_cells */$master] 0]
-      puts "eco_timing: [get_full_name $inst] to HB2xp67 taken back, hold at [get_full_name $endpoint] [format %.2f [expr {$new_slack * 1e12}]] ps, [bme_electrical_count] slew and capacitance misses"
+      puts "eco_timing: [get_full_name $inst] to HB2xp67 taken back, hold at [get_full_name $endpoint] [format %.2f [expr {$new_slack * 1e12}]] ps with it, $new_electrical slew and capacitance misses with it, $electrical without"
     }
   }
 }
