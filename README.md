@@ -123,9 +123,11 @@ The third, 333.3 ps, is a 121 um scan link that the global route estimated
 at 291.7 ps and that read 382.3 ps routed, before the ECO took its driver
 one flavor faster. Since 36ad311 the ECO takes back any hold swap that adds
 a slew or capacitance miss (on release_11b's routed database it takes this
-one back), and repair_design aims 25% under the slew limit (`SLEW_MARGIN`,
-run slew_margin_trial). Neither change has been through a full rebuild, so
-this commit is not signed off. Release 1.0 (commit 53e530c) remains the
+one back), and repair_design aims 25% under the slew limit (`SLEW_MARGIN`).
+In run slew_margin_trial, from release_11b's tree through the detailed route,
+sign-off's electrical check found no slew miss (worst 305.3 ps at FF against
+320) for 12.8 um2 of buffers. Neither change has been through a full
+rebuild, so this commit is not signed off. Release 1.0 (commit 53e530c) remains the
 signed-off release.
 
 Weaknesses found and not fixed: the skew of our clock check (73.6 ps) is
