@@ -12,8 +12,12 @@ Every figure names the run that made it. ``release_full`` is a full rebuild on
 the flow inputs of commit cf61b46, from synthesis through the timing ECO to
 the hand-off views (``make views``) and a whole sign-off run (see the run
 records). ``stack-check`` is ``make -f scripts/checks.mk stack-check`` on
-those views at commit cf61b46. When the views are rebuilt, the same target
-gives the new figures for the tables below.
+those views at commit cf61b46. ``release_11c`` is the full rebuild of
+release 1.1, ``make record`` from an empty build folder at commit 4720a64,
+which ran the same views, stack checks and sign-off; the IR drop table below
+gives its figures, and the other tables still give release_full's, which
+release 1.1's run has not been compared against line by line. When the views
+are rebuilt, the same target gives the new figures for the tables below.
 
 Placement in the stack
 ----------------------
@@ -97,21 +101,35 @@ and package above them is the chip's own share of its limit.
      - average drop
      - limit
      - run
-   * - VDD
+   * - VDD, copy 0's bumps
      - 7.7 mV, 1.10%, at (70.57, 58.32) um
      - 2.8 mV
      - 2%
-     - release_full, whole sign-off run
-   * - VSS
-     - 10.2 mV, 1.46%, at (76.41, 16.74) um
+     - release_11c (release 1.1), whole sign-off run
+   * - VSS, copy 0's bumps
+     - 10.6 mV, 1.52%, at (124.36, 15.66) um
      - 5.0 mV
      - 2%
-     - release_full, whole sign-off run
+     - release_11c (release 1.1), whole sign-off run
+   * - VDD, copy 3's bumps
+     - 6.7 mV, 0.96%, at (142.71, 81.02) um
+     - 2.5 mV
+     - 2%
+     - release_11c (release 1.1), sign-off's ir check with signoff/bme_odd.toml
+   * - VSS, copy 3's bumps
+     - 12.6 mV, 1.79%, at (32.12, 101.90) um
+     - 3.7 mV
+     - 2%
+     - release_11c (release 1.1), sign-off's ir check with signoff/bme_odd.toml
 
-Both rails meet the limit. The drop is taken at 0.7 V with the workload's
-power, 62.4 mW at TT, so it is an estimate (the SRAMs have a typical view
-only). The worst VDD point is at a hash table SRAM (``u_hash_r1_b1``), and the
-worst VSS point is at a node buffer of the clock tree (``clk_node_1``).
+Both rails meet the limit at both phases of the bumps. The drop is taken at
+0.7 V with the workload's power, 61.9 mW at TT, so it is an estimate (the
+SRAMs have a typical view only). With copy 0's bumps the worst VDD point is
+at a hash table SRAM (``u_hash_r1_b1``) and the worst VSS point at a node
+buffer of the clock tree (``clk_node_7``); with copy 3's bumps they are a
+window SRAM (``u_pix_r1_even``) and the hash table SRAM ``u_hash_r0_b0``. In
+release 1.0 (run release_full) copy 0's bumps read 7.7 mV (1.10%) on VDD and
+10.2 mV (1.46%) on VSS.
 
 Note that 125.28 um is not a multiple of 50 um. Copy k stands at y = 125.28 k
 um, so a bump row at height Y over the chip crosses it at Y - 125.28 k. Since

@@ -215,3 +215,39 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 0 (router)
      - 16,537.6 with macros (+12.8); sign-off slew 0 pins over, worst 305.3 ps at FF
+   * - release_11c
+     - 4720a64
+     - make record from an empty build folder, GDS and whole sign-off run
+     - +16.3 (sign-off, every mode)
+     - 0
+     - +7.46 (sign-off, func and shift)
+     - 0
+     - 0 (router and sign-off DRC)
+     - 16,558.8 with macros; cell_area_um2 8,004.2 (target 8,000 missed); 1,875 hold cells; SIGNOFF PASS; release 1.1
+   * - grt_no_margin (release_11c)
+     - 4720a64, SLEW_MARGIN empty on the command line, at four threads
+     - global route on release_11c's tree
+     - +3.22 (estimated)
+     - 0
+     - +9.30 (estimated; release_11c's stage the same)
+     - 0
+     - \-
+     - 16,546 with macros, 13 below the margin's stage; 4 buffers for slew, 148 hold cells at this stage
+   * - grt_wire_length (release_11c)
+     - 4720a64 with flow/scripts/trial_grt_wire_length.tcl, at four threads
+     - global route on release_11c's tree
+     - -1.43 (estimated)
+     - -1.43
+     - +9.30 (estimated)
+     - 0
+     - \-
+     - 16,577 with macros, 18 above the margin's stage; 153 buffers on 140 long nets; not taken further
+   * - hold_cell_sizing (global route)
+     - 4720a64 with flow/scripts/hold_cell_sizing.tcl, at four threads
+     - global route on release_11c's tree
+     - +3.22 (estimated)
+     - 0
+     - +10.08 (estimated)
+     - 0
+     - \-
+     - 16,492 with macros, 67 below the margin's stage; 1,888 hold cells, 1,352 of them HB1xp67

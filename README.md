@@ -8,56 +8,52 @@ the best vector pair and its cost exactly 60 cycles after the block's last
 beat. It is hardened as one flat ASAP7 macro at 1.125 GHz with eight SRAMs,
 and the chip stacks eight copies vertically.
 
-![placement and clock tree](runs/release_11b_clock.png)
+![placement and clock tree](runs/release_11c_clock.png)
 
-Run `release_11b` after the clock tree: the trunk from the west `clk` pin, the
+Run `release_11c` after the clock tree: the trunk from the west `clk` pin, the
 three levels of the top tree to eight taps (white squares), the taps' nets to
 the clock gates and group buffers (green), the gates' nets to the leaf
 buffers (blue), and the leaves' nets to the registers, which are colored by
 unit. The ring clock (purple) enters at its south pin, where its pin buffer
 stands, and its registers hang on leaf buffers of their own. The routed
-layout is in runs/release_11b_route.png.
+layout is in runs/release_11c_route.png.
 
 ## Targets and results
 
-Release 1.1 candidate, not signed off; release 1.0 (commit 53e530c) stays
-the signed-off release. The figures come from run `release_11b`
-(runs/release_11b.rst): `make record`, which is `make signoff` with the run
+Version 1.1, signed off. The figures come from run `release_11c`
+(runs/release_11c.rst): `make record`, which is `make signoff` with the run
 writing runs/signoff.csv, from an empty build folder in a clean clone of
-commit 36ad311. Every check of ours passed, and sign-off gave SIGNOFF FAIL at
-`bme`: 27 checks passed, 6 had nothing to judge, and the electrical check
-failed on slew at SS on three scan pins (370.1, 362.5 and 333.3 ps against
-320). That miss stood in signoff/pending as `bme:electrical:slew/*`; the row
-is taken out for the next full rebuild, which must judge it afresh. The
-clock pin slew that failed run release_11 now passes (39.3 ps against 60).
-The commits after 36ad311 change the timing ECO and the flow's slew margin,
-and no full rebuild has run on them. Every timing and power figure rests on
-the SRAMs' typical-only view, so all are estimates. `bme` is the only level,
-so its flat timing is its own timing.
+commit 4720a64, on eight threads. Sign-off gave SIGNOFF PASS at `bme` (28
+checks passed, 6 had nothing to judge) and every check of ours passed. The
+release commit adds to 4720a64 only run records, pictures, documents and
+two trial hooks that `make signoff` does not use. One target of release 1.1 is missed: `cell_area_um2` is 8,004.2
+against at most 8,000 (see the open list). Every timing and power figure
+rests on the SRAMs' typical-only view, so all are estimates. `bme` is the
+only level, so its flat timing is its own timing.
 
-| target | limit | measured (release_11b) |
+| target | limit | measured (release_11c) |
 |---|---|---|
-| setup, every mode, SS TT FF | at least 0 at 889 ps | +18.5 ps worst (func, SS) |
-| hold, every mode, SS TT FF | at least 0 | +3.01 ps worst (func and shift, FF) |
+| setup, every mode, SS TT FF | at least 0 at 889 ps | +16.3 ps worst (func, SS) |
+| hold, every mode, SS TT FF | at least 0 | +7.46 ps worst (func and shift, FF) |
 | block interval | at most 48 cycles | 48 cycles (23.4 M blocks/s), bench `workload` |
 | latency | fixed, at most 64 cycles | 60 cycles in every run, spread 0 |
 | size | about 50,000 cells | 52,455 cells after synthesis, `SAD_COLUMNS` = 5 |
-| outline | 2:1 at 54% utilization | 250.56 x 125.28 um, 53.82% at the start, 55.5% routed |
-| clock insertion, SS (our check) | at most 350 ps | 298.7 ps, routed and extracted |
-| clock skew, SS (our check) | at most 80 ps | 73.6 ps (38.1 ps between late arrivals) |
-| clock skew, port skew, clock slew (sign-off) | sign-off's bars | 35.1 ps, 18.4 ps (limit 44.45), 39.3 ps (limit 60) |
-| slew and capacitance (sign-off) | Liberty limits (320 ps, 23.04 fF) | **370.1 ps at SS on three scan pins, missed**; capacitance 18.96 fF at most |
-| static IR drop, copies 0, 2, 4, 6 (sign-off `bme`) | at most 2% per rail | 1.10% on VDD, 1.44% on VSS |
+| outline | 2:1 at 54% utilization | 250.56 x 125.28 um, 53.82% at the start, 55.6% routed |
+| clock insertion, SS (our check) | at most 350 ps | 297.0 ps, routed and extracted |
+| clock skew, SS (our check) | at most 80 ps | 68.3 ps (32.2 ps between late arrivals) |
+| clock skew, port skew, clock slew (sign-off) | sign-off's bars | 29.6 ps, 16.4 ps (limit 44.45), 35.4 ps (limit 60) |
+| slew and capacitance (sign-off) | Liberty limits (320 ps, 23.04 fF) | 291.1 ps at FF, 282.0 ps at SS; 18.82 fF |
+| static IR drop, copies 0, 2, 4, 6 (sign-off `bme`) | at most 2% per rail | 1.10% on VDD, 1.52% on VSS |
 | static IR drop, copies 1, 3, 5, 7 (sign-off `bme_odd`, copy 3's bumps) | at most 2% per rail | 0.96% on VDD, 1.79% on VSS |
-| SLVT share | at most 25% of cells | 15.66% |
+| SLVT share | at most 25% of cells | 15.65% |
 | ring pins, stack | south and north twins within one track | 0 um, 14 pairs; eight-copy stack passes at every hop, SS and FF |
 | scan | 16 chains, shift check | 15 x 560 to 561 on clk, 35 on ring_clk; every chain shifts |
-| Liberty models, late and early | each arc within 10 ps | within 3.27 ps at SS, TT and FF; clock-to-output arcs, the ring clock's among them, within 1.44 ps |
+| Liberty models, late and early | each arc within 10 ps | within 3.29 ps at SS, TT and FF; clock-to-output arcs, the ring clock's among them, within 1.44 ps |
 | DRC, LVS | no error | DRC clean; LVS passes, with metal traced to the cells' pins, since the kit has no LVS deck |
 | equivalence | every point proved | netlist to RTL: 8,510 of 8,510 next states proved, none left to random cycles; layout to netlist: every point proved |
-| hold cells | at most 2,000 | 1,690 HB4xp67 (172 um2): 522 on shift links, 326 on core inputs, 32 on ring inputs, 785 between registers, 1 on scan_en, 24 other |
-| cell area | at most 8,000 um2 | 7,970.2 um2 |
-| power | below 62.4 mW at TT | 61.79 mW with the workload's activity |
+| hold cells | at most 2,000 | 1,875 HB4xp67 (191.4 um2): 514 on shift links, 354 on core inputs, 32 on ring inputs, 950 between registers, 1 on scan_en, 24 other |
+| cell area | at most 8,000 um2 | **8,004.2 um2, missed** |
+| power | below 62.4 mW at TT | 61.90 mW with the workload's activity |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors proved equal at the ports |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches |
 
@@ -68,34 +64,36 @@ endpoint class with the kit's delay cells (runs/hold_recovery.rst), the ring
 clock's pin buffer fixed at its pin (runs/ring_clock_buffer.rst), the ring
 clock's own leaf buffers and the leaf cut by registers times span
 (runs/leaf_trial.rst), the row sums narrowed before flattening in synthesis
-(runs/equiv_row_sum.rst), and a second sign-off configuration for the odd
-copies' bumps (runs/ir_drop_phases.rst). The columns are the full rebuilds
-of release 1.0 and of the last two candidates; only release_full passed
-sign-off.
+(runs/equiv_row_sum.rst), a second sign-off configuration for the odd
+copies' bumps (runs/ir_drop_phases.rst), a timing ECO whose hold swaps never
+add a slew miss, and repair_design aiming 25% under the slew limit
+(runs/slew_margin_trial.rst). The columns are the full rebuilds of release
+1.0 and of the three attempts at 1.1, each `make record` from an empty build
+folder on eight threads; release_full and release_11c passed sign-off.
 
-| figure | release_full (1.0) | release_11 | release_11b |
-|---|---|---|---|
-| commit | 53e530c | fdcea64 | 36ad311 |
-| sign-off | PASS | FAIL: clock pin slew at TT | FAIL: slew at SS on three scan pins |
-| hold cells, shift links | 6,138 | 509 | 522 |
-| hold cells, core inputs | 864 | 351 | 326 |
-| hold cells, ring inputs | 135 | 40 | 32 |
-| hold cells, scan_en | 2 | 1 | 1 |
-| hold cells, register to register | 600 | 811 | 785 |
-| hold cells, other | 50 | 13 | 24 |
-| hold cells, total | 7,789 BUFx2, 568 um2 | 1,725 HB4xp67, 176 um2 | 1,690 HB4xp67, 172 um2 |
-| repairs' own counts (RSZ-0032), tree and global route | 836 and 573 | 759, 10, 478 and 66, 4, 31 (passes by class) | 755, 358, 495 and 55, 27 |
-| `cell_area_um2` | 8,358.7 | 7,969.1 | 7,970.2 |
-| `power_mw` at TT | 62.37 | 61.82 | 61.79 |
-| setup worst, SS | +14.5 ps | +25.2 ps | +18.5 ps |
-| hold worst, FF | +7.45 ps | +5.24 ps | +3.01 ps |
-| clock insertion and skew (our check) | 287.1 ps, 73.1 ps | 298.4 ps, 70.7 ps | 298.7 ps, 73.6 ps |
-| clock pin slew at TT (sign-off) | 40.1 ps | 68.6 ps | 39.3 ps |
-| IR drop, copy 0's bumps (VDD, VSS) | 1.10%, 1.46% | 1.10%, 1.42% | 1.10%, 1.44% |
-| IR drop, copy 3's bumps (VDD, VSS) | 0.98%, 1.80% (run ir_phases) | 0.96%, 1.79% | 0.96%, 1.79% |
-| SLVT share | 10.04% | 15.65% | 15.66% |
-| global route stage | 50 min | 17 min | 14 min |
-| detailed route | 70 min, 15,447 markers after the first iteration, 0 after the seventh | 70 min, 14,961 markers after the first iteration, 0 after the sixth | 64 min, 15,466 after the first, 0 after the fifth |
+| figure | release_full (1.0) | release_11 | release_11b | release_11c (1.1) |
+|---|---|---|---|---|
+| commit | 53e530c | fdcea64 | 36ad311 | 4720a64 |
+| sign-off | PASS | FAIL: clock pin slew at TT | FAIL: slew at SS on three scan pins | PASS |
+| hold cells, shift links | 6,138 | 509 | 522 | 514 |
+| hold cells, core inputs | 864 | 351 | 326 | 354 |
+| hold cells, ring inputs | 135 | 40 | 32 | 32 |
+| hold cells, scan_en | 2 | 1 | 1 | 1 |
+| hold cells, register to register | 600 | 811 | 785 | 950 |
+| hold cells, other | 50 | 13 | 24 | 24 |
+| hold cells, total | 7,789 BUFx2, 568 um2 | 1,725 HB4xp67, 176 um2 | 1,690 HB4xp67, 172 um2 | 1,875 HB4xp67, 191 um2 |
+| repairs' own counts (RSZ-0032), tree and global route | 836 and 573 | 759, 10, 478 and 66, 4, 31 (passes by class) | 755, 358, 495 and 55, 27 | 850, 381, 493 and 125, 3, 21 |
+| `cell_area_um2` | 8,358.7 | 7,969.1 | 7,970.2 | 8,004.2 |
+| `power_mw` at TT | 62.37 | 61.82 | 61.79 | 61.90 |
+| setup worst, SS | +14.5 ps | +25.2 ps | +18.5 ps | +16.3 ps |
+| hold worst, FF | +7.45 ps | +5.24 ps | +3.01 ps | +7.46 ps |
+| clock insertion and skew (our check) | 287.1 ps, 73.1 ps | 298.4 ps, 70.7 ps | 298.7 ps, 73.6 ps | 297.0 ps, 68.3 ps |
+| clock pin slew at TT (sign-off) | 40.1 ps | 68.6 ps | 39.3 ps | 35.4 ps |
+| IR drop, copy 0's bumps (VDD, VSS) | 1.10%, 1.46% | 1.10%, 1.42% | 1.10%, 1.44% | 1.10%, 1.52% |
+| IR drop, copy 3's bumps (VDD, VSS) | 0.98%, 1.80% (run ir_phases) | 0.96%, 1.79% | 0.96%, 1.79% | 0.96%, 1.79% |
+| SLVT share | 10.04% | 15.65% | 15.66% | 15.65% |
+| global route stage | 50 min | 17 min | 14 min | 12 min |
+| detailed route | 70 min, 15,447 markers after the first iteration, 0 after the seventh | 70 min, 14,961 markers after the first iteration, 0 after the sixth | 64 min, 15,466 after the first, 0 after the fifth | 59 min, 15,299 after the first, 0 after the seventh |
 
 ## What is closed and what is open
 
@@ -109,47 +107,46 @@ marker, the designed clock tree (runs/clock_tree_designed.rst), the power
 grid with both bump phases of the stack, the hold repair by class, the timing
 ECO stage, the hand-off views and the eight-copy stack checks, and these
 checks of ours: clock check, four-state reset, SLVT share, outline, ring
-pins, stack and the Liberty models. In run release_11b the hold cell, cell
-area and power targets of release 1.1 are met, the rtl check proves every
-point with none left to random cycles, the ring clock's pin buffer stands at
-its pin and its registers on leaves of their own, the clock pin slew passes
-at TT, and both bump phases of the stack pass the IR drop limit.
+pins, stack and the Liberty models. Release 1.1 (run release_11c) passes
+sign-off with every bar of release 1.0 met; the hold cell and power targets
+are met, the rtl check proves every point with none left to random cycles,
+the ring clock's pin buffer stands at its pin and its registers on leaves of
+their own, and both bump phases of the stack pass the IR drop limit.
 
-Open: sign-off of release_11b (commit 36ad311) fails on slew at SS, on
-three scan pins (the row `bme:electrical:slew/*` of signoff/pending, taken
-out for the next full rebuild). Two of them,
-370.1 ps on `u_refine.moving[50]`'s SI and 362.5 ps at `scan_in_buffer_6`,
-came from the timing ECO, which turned the buffer that drives `scan_in[6]`'s
-150 um wire into a weaker delay cell for hold margin without checking slew.
-The third, 333.3 ps, is a 121 um scan link that the global route estimated
-at 291.7 ps and that read 382.3 ps routed, before the ECO took its driver
-one flavor faster. Since 36ad311 the ECO takes back any hold swap that adds
-a slew or capacitance miss (on release_11b's routed database it takes this
-one back), and repair_design aims 25% under the slew limit (`SLEW_MARGIN`).
-In run slew_margin_trial, from release_11b's tree through the detailed route,
-sign-off's electrical check found no slew miss (worst 305.3 ps at FF against
-320) for 12.8 um2 of buffers. Neither change has been through a full
-rebuild, so this commit is not signed off. Release 1.0 (commit 53e530c) remains the
-signed-off release.
+Open: `cell_area_um2` is 8,004.2 um2 against the target of at most 8,000 in
+run release_11c, the third full rebuild after release 1.0; the best figure
+of the three is 7,969.1 (release_11), whose sign-off failed on clock pin
+slew. Against release_11b (7,970.2) the area rose by 34.0 um2: the 25% slew
+margin put 72 buffers on 36 nets at global route, 13 um2 of them (trial
+grt_no_margin), and the tree of this run took 185 more hold cells (18.9 um2),
+165 of them between registers. Sign-off has no check on this figure, so the
+miss has no row in signoff/pending. The fix found, not yet in the flow: the
+hold repair puts a HB4xp67 wherever it adds delay; sizing each hold cell to
+the smallest delay cell that keeps its class's margin ends the global route
+stage 67 um2 lower on release_11c's tree, with 1,352 of 1,888 hold cells
+HB1xp67 and the estimated slack unchanged (runs/hold_cell_sizing.rst). Its
+routed and signed-off result is not yet in.
 
-Weaknesses found and not fixed: the skew of our clock check (73.6 ps) is
+Weaknesses found and not fixed: the skew of our clock check (68.3 ps) is
 close to its 80 ps limit, and 30 ps of it comes from the derates alone; the
 shift-link hold margin (10 ps) lies below the largest gap measured between
 estimate and sign-off (13.1 ps), and the timing ECO can only slow such a link
-by a flavor swap; the cell area is 30 um2 under its 8,000 um2 target, and
-the slew margin adds about 13 um2 (run slew_margin_trial); the sign-off
-hold slack is only +3.01 ps; long scan links between units remain, up to
-150 um from a scan input to its chain's first flop; the
+by a flavor swap or a port buffer's delay-cell swap; the slew margin is
+blunt, spent mostly on high-fanout nets whose estimate was not short, while
+the one link that was short is a long scan link; the worst slew at FF is
+291.1 ps against 320; long scan links between units remain, up to 150 um
+from a scan input to its chain's first flop; the
 synthesized SLVT share rose from 14.8% to 19.6% with the row-sum change
-(runs/equiv_row_sum.rst), and the routed share from 10.04% to 15.66%; power
-recovery at global route resized only 4 cells; the repair's own hold counts are reset whenever it undoes an insertion, so only
-the class script's counts stand; the timing ECO's delay-cell step uses
-HB2xp67, whose output pin is shorter than the BUFx2 it replaces, so only
-sign-off's routing, LVS and DRC checks show that the wire still meets it;
-the hold ECO by buffers (`make -f flow/flow.mk eco-hold`) is not part of
-`make signoff`; the odd copies' drop depends on the bump model (a feed point
-every 1 um instead of 4 um read 1.93% on VSS for copy 1 in run ir_phases),
-and each copy is solved alone, without the package.
+(runs/equiv_row_sum.rst), and the routed share from 10.04% to 15.65%; power
+recovery at global route resized only 13 cells in release_11c; the repair's own hold
+counts are reset whenever it undoes an insertion, so only the class
+script's counts stand; the timing ECO's delay-cell step uses HB2xp67, whose
+output pin is shorter than the BUFx2 it replaces, so only sign-off's
+routing, LVS and DRC checks show that the wire still meets it; the hold ECO
+by buffers (`make -f flow/flow.mk eco-hold`) is not part of `make signoff`;
+the odd copies' drop depends on the bump model (a feed point every 1 um
+instead of 4 um read 1.93% on VSS for copy 1 in run ir_phases), and each
+copy is solved alone, without the package.
 
 ## Building and signing off
 
@@ -160,9 +157,9 @@ liberty-check`, the stack checks among them), the hold cells by class
 (`hold-classes`), sign-off's ir check with the odd copies' bumps (`ir-odd`,
 configuration signoff/bme_odd.toml, which scripts/power_sources.py writes
 from signoff/bme.toml), and the whole `signoff run signoff/bme.toml`. In run
-release_11b the flow took 1 h 55 min on eight threads, 64 minutes of it
-detailed routing at up to 22 GB, the timing ECO 8 minutes, and the views,
-checks and sign-off runs 49 minutes more. `make record` is the same with the run writing its
+release_11c the flow took 1 h 43 min on eight threads, 59 minutes of it
+detailed routing at up to 22 GB, the timing ECO and its finish 8 minutes,
+and the views, checks and sign-off runs 82 minutes more. `make record` is the same with the run writing its
 figures to runs/signoff.csv.
 
 ## Tools
