@@ -124,8 +124,12 @@ miss has no row in signoff/pending. The fix found, not yet in the flow: the
 hold repair puts a HB4xp67 wherever it adds delay; sizing each hold cell to
 the smallest delay cell that keeps its class's margin ends the global route
 stage 67 um2 lower on release_11c's tree, with 1,352 of 1,888 hold cells
-HB1xp67 and the estimated slack unchanged (runs/hold_cell_sizing.rst). Its
-routed and signed-off result is not yet in.
+HB1xp67 and the estimated slack unchanged (runs/hold_cell_sizing.rst).
+Routed and through the timing ECO, that trial's standard cells sum to
+7,937.6 um2, but sign-off's timing misses hold at FF by 2.3 ps on one
+scan-input path (`scan_in[12]` to its chain's first flop), whose hold cell
+the sizing made smaller and where the ECO's estimate read 31 ps more than
+sign-off; so it is not in the flow, and the cause of that gap is open.
 
 Weaknesses found and not fixed: the skew of our clock check (68.3 ps) is
 close to its 80 ps limit, and 30 ps of it comes from the derates alone; the
