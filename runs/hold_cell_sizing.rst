@@ -82,23 +82,41 @@ One endpoint misses hold at FF by 2.3 ps, and setup at SS is +3.0 ps
 (release_11c: +16.3). The failing path runs from ``scan_in[12]`` through the
 hold cell ``hold8140``, which the sizing made a HB3xp67, and the port buffer
 ``scan_in_buffer_12``, which the ECO made a HB2xp67, to the chain's first
-flop. The ECO's log gives that SI +28.93 ps after its swap; sign-off reads
--2.33 ps, about 31 ps less. The cause of that gap on scan-input paths was not
-found in this session. In release_11c, without the sizing, sign-off read
-+12.2 ps at SS on ``scan_in[10]``'s first flop, so the scan inputs are the
-thin class there too.
+flop about 75 um away. The ECO's log gives that SI +28.93 ps after its swap;
+sign-off reads -2.33 ps.
+
+Cause of the gap, found by reading the parasitics. In the flow's SPEF of
+the routed database, net ``scan_in_buffered_12`` carries 7.26 fF and
+connects the BUFx2's Y to the flop's SI. In sign-off's SPEF of the ECO's
+database the same net has the same 7.26 fF but only the SI in its
+connections: the routed M1 stub that met the BUFx2's output pin does not
+reach the HB2xp67's shorter one. An OpenROAD session in the ECO's own setup
+(the flow's load script, the ECO's SPEF) gives the HB2xp67 36.75 ps into
+7.83 fF and +28.93 ps; a session that reads sign-off's view of the net gives
+18.20 ps into the pin alone. ``signoff run ... --only routing`` on the
+trial's database confirms it::
+
+    FAIL  routing      4 of 7 items passed, 875 s
+        fail opens: 1 of 55901 signal nets open: scan_in_buffered_12 (u_win_load.g_entry[0].data[0]$_DFF_P_/SI on V1 at 15.795 76.563 um does not reach scan_in_buffer_12/Y)
+        fail rules/Min_Area/M1: 1 in .../violations.txt: scan_in_buffered_12 at 3.393 7.515 um
+        fail rules/Short/M1: 2 in .../violations.txt: inst:scan_in_buffer_12 and scan_in_buffered_12 at 3.384 7.515 um, inst:scan_in_buffer_12 and scan_in_buffered_12 at 3.384 7.521 um
+
+So the hold miss is a symptom of an open that the timing ECO's delay-cell
+step made: it swaps a BUFx2 for a HB2xp67 of the same outline without
+checking that the routed wire still meets the new output pin. The README
+listed this as a weakness; this is the first time it broke a net. In
+release_11c the ECO made one such swap (``scan_in_buffer_14``), and
+sign-off's routing, LVS and DRC checks passed on it.
 
 Decision
 --------
 
-Not taken into the flow as it stands. The area it recovers (66.6 um2 at
-the routed database) would meet the 8,000 um2 target with room, but it
-brings paths down to their class margin, and on a scan-input path sign-off
-then misses. Next: find why the ECO's hold estimate on scan-input paths
-exceeds sign-off's by about 31 ps, and keep the hold cells on scan-input
-paths at their repaired size (or size them with a margin that covers that
-gap), then judge again at global route and through sign-off's timing before
-a full rebuild.
+Not taken into the flow yet. The area it recovers (66.6 um2 at the routed
+database) would meet the 8,000 um2 target with room, and its own hold
+effect is not yet known, since the one miss comes from the ECO's open.
+Next: the ECO's delay-cell step must keep only swaps whose new output pin
+meets the routed wire (or leave that step out), then the sizing is judged
+again through sign-off's timing, routing and LVS before a full rebuild.
 
 Weakness: the shift-link margin (10 ps) lies below the largest gap measured
 between the flow's estimate and sign-off's extraction at FF (13.1 ps,

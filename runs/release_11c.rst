@@ -102,8 +102,9 @@ threads, in a work folder of its own; none went further.
   (runs/hold_cell_sizing.rst): design area 16,492 um2, 67 um2 below the
   margin's stage, with the estimated hold and setup slack unchanged. Taken
   on through detailed route and the timing ECO, its cells sum to 7,937.6
-  um2, but sign-off's timing misses hold at FF by 2.3 ps on one scan-input
-  path, so it is not in the flow.
+  um2, but the timing ECO's delay-cell swap on one port buffer opened its
+  net there, and sign-off's timing then misses hold at FF by 2.3 ps, so it
+  is not in the flow yet.
 
 Decision
 --------

@@ -252,11 +252,11 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - 16,492 with macros, 67 below the margin's stage; 1,888 hold cells, 1,352 of them HB1xp67
    * - hold_cell_sizing (routed)
-     - 7cc26b1 flow with flow/scripts/hold_cell_sizing.tcl at global route, at seven threads
+     - 4720a64 with flow/scripts/hold_cell_sizing.tcl at global route, at seven threads
      - detailed route, finish and timing ECO on the trial's global route; sign-off slack and electrical only
      - +3.0 (sign-off, func SS)
      - 0
      - -2.33 (sign-off, func and shift FF, scan_in[12] to its first flop)
      - 0
      - 0 (router)
-     - standard cells 7,937.6 (release_11c 8,004.2); 1,891 delay cells, 125.0 um2; sign-off slew 0 pins over; not taken into the flow
+     - standard cells 7,937.6 (release_11c 8,004.2); 1,891 delay cells, 125.0 um2; sign-off slew 0 pins over; the ECO's HB2xp67 swap at scan_in_buffer_12 opened its net (sign-off routing: 1 open, 2 M1 shorts), which caused the hold miss; not taken into the flow

@@ -126,10 +126,11 @@ the smallest delay cell that keeps its class's margin ends the global route
 stage 67 um2 lower on release_11c's tree, with 1,352 of 1,888 hold cells
 HB1xp67 and the estimated slack unchanged (runs/hold_cell_sizing.rst).
 Routed and through the timing ECO, that trial's standard cells sum to
-7,937.6 um2, but sign-off's timing misses hold at FF by 2.3 ps on one
-scan-input path (`scan_in[12]` to its chain's first flop), whose hold cell
-the sizing made smaller and where the ECO's estimate read 31 ps more than
-sign-off; so it is not in the flow, and the cause of that gap is open.
+7,937.6 um2, but sign-off fails it on one net: the ECO made the port buffer
+`scan_in_buffer_12` a HB2xp67, whose shorter output pin the routed wire no
+longer reaches, so the net is open (sign-off's routing check) and sign-off's
+timing, without the wire, misses hold at FF by 2.3 ps there. The sizing is
+therefore not in the flow until the ECO is fixed and the trial judged again.
 
 Weaknesses found and not fixed: the skew of our clock check (68.3 ps) is
 close to its 80 ps limit, and 30 ps of it comes from the derates alone; the
@@ -144,9 +145,11 @@ synthesized SLVT share rose from 14.8% to 19.6% with the row-sum change
 (runs/equiv_row_sum.rst), and the routed share from 10.04% to 15.65%; power
 recovery at global route resized only 13 cells in release_11c; the repair's own hold
 counts are reset whenever it undoes an insertion, so only the class
-script's counts stand; the timing ECO's delay-cell step uses HB2xp67, whose
-output pin is shorter than the BUFx2 it replaces, so only sign-off's
-routing, LVS and DRC checks show that the wire still meets it; the hold ECO
+script's counts stand; the timing ECO's delay-cell step swaps a BUFx2 for a HB2xp67,
+whose output pin is shorter, without checking that the routed wire still
+meets it: in run hold_cell_sizing such a swap left `scan_in_buffered_12`
+open with two M1 shorts (sign-off's routing check), while release_11c's one
+swap passed sign-off's routing, LVS and DRC checks; the hold ECO
 by buffers (`make -f flow/flow.mk eco-hold`) is not part of `make signoff`;
 the odd copies' drop depends on the bump model (a feed point every 1 um
 instead of 4 um read 1.93% on VSS for copy 1 in run ir_phases), and each
