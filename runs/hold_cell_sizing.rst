@@ -82,7 +82,7 @@ One endpoint misses hold at FF by 2.3 ps, and setup at SS is +3.0 ps
 (release_11c: +16.3). The failing path runs from ``scan_in[12]`` through the
 hold cell ``hold8140``, which the sizing made a HB3xp67, and the port buffer
 ``scan_in_buffer_12``, which the ECO made a HB2xp67, to the chain's first
-flop about 75 um away. The ECO's log gives that SI +28.93 ps after its swap;
+flop about 80 um away. The ECO's log gives that SI +28.93 ps after its swap;
 sign-off reads -2.33 ps.
 
 Cause of the gap, found by reading the parasitics. In the flow's SPEF of
