@@ -26,7 +26,8 @@ writing runs/signoff.csv, from an empty build folder in a clean clone of
 commit 4720a64, on eight threads. Sign-off gave SIGNOFF PASS at `bme` (28
 checks passed, 6 had nothing to judge) and every check of ours passed. The
 release commit adds to 4720a64 only run records, pictures, documents and
-two trial hooks that `make signoff` does not use. One target of release 1.1 is missed: `cell_area_um2` is 8,004.2
+two trial hooks that `make signoff` does not use, and the commits after
+the release commit (7cc26b1) add run records and README text only. One target of release 1.1 is missed: `cell_area_um2` is 8,004.2
 against at most 8,000 (see the open list). Every timing and power figure
 rests on the SRAMs' typical-only view, so all are estimates. `bme` is the
 only level, so its flat timing is its own timing.
@@ -137,8 +138,9 @@ close to its 80 ps limit, and 30 ps of it comes from the derates alone; the
 shift-link hold margin (10 ps) lies below the largest gap measured between
 estimate and sign-off (13.1 ps), and the timing ECO can only slow such a link
 by a flavor swap or a port buffer's delay-cell swap; the slew margin is
-blunt, spent mostly on high-fanout nets whose estimate was not short, while
-the one link that was short is a long scan link; the worst slew at FF is
+blunt: in release_11c 12 BUFx24 and 4 BUFx16f of its 72 buffers went to nets
+of up to 84 loads, while the one estimate found short (in release_11b) was
+a long scan link; the worst slew at FF is
 291.1 ps against 320; long scan links between units remain, up to 150 um
 from a scan input to its chain's first flop; the
 synthesized SLVT share rose from 14.8% to 19.6% with the row-sum change
