@@ -20,7 +20,7 @@ BME_ORFS = $(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile 
 
 BME_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan place cts grt route final eco eco-check eco-check-bad eco-hold hold-classes scan-crossings hold-gap place-report clock-image ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
+.PHONY: synth floorplan place cts grt route final eco eco-check eco-check-bad eco-hold hold-classes scan-crossings hold-gap place-report clock-image drt-repeat ci-place check-floorplan-bad scan-check scan-check-bad flow-clean
 
 synth:
 	$(BME_ORFS) synth
@@ -42,6 +42,33 @@ grt: cts
 
 route: cts
 	$(BME_ORFS) route
+
+# Detailed route again from another build's global-route database
+# The stock detailed route step runs in a work folder of its own on the global
+# route result and objects of DRT_REPEAT_FROM (a build's build/flow), with the
+# same thread count. stage_compare.py then compares the two 5_2_route.odb by
+# content, and the router's markers and wire after each iteration are printed
+# for both logs. Nothing of the source build is written.
+DRT_REPEAT_FROM ?= $(BME_WORK)
+DRT_REPEAT_WORK ?= $(BME_ROOT)/build/drt_repeat
+DRT_REPEAT_BASE = asap7/bme/base
+
+drt-repeat:
+	test -f $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE)/5_1_grt.odb
+	rm -rf $(DRT_REPEAT_WORK)
+	mkdir -p $(DRT_REPEAT_WORK)/results/$(DRT_REPEAT_BASE) $(DRT_REPEAT_WORK)/objects/asap7/bme $(DRT_REPEAT_WORK)/compare
+	cp -a $(DRT_REPEAT_FROM)/objects/$(DRT_REPEAT_BASE) $(DRT_REPEAT_WORK)/objects/asap7/bme/
+	cp -a $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE)/5_1_grt.odb $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE)/5_1_grt.sdc \
+		$(DRT_REPEAT_WORK)/results/$(DRT_REPEAT_BASE)/
+	$(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(BME_FLOW_DIR)/config.mk WORK_HOME=$(DRT_REPEAT_WORK) \
+		NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BME_DONT_USE)' do-5_2_route
+	for log in $(DRT_REPEAT_FROM)/logs/$(DRT_REPEAT_BASE)/5_2_route.log $(DRT_REPEAT_WORK)/logs/$(DRT_REPEAT_BASE)/5_2_route.log; do \
+		echo "== $$log"; grep -iE "optimization iteration|Number of violations|Total wire length =|elapsed time|peak memory" $$log || exit 1; \
+	done > $(DRT_REPEAT_WORK)/compare/iterations.txt
+	cat $(DRT_REPEAT_WORK)/compare/iterations.txt
+	python3 $(BME_ROOT)/scripts/stage_compare.py $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE) \
+		$(DRT_REPEAT_WORK)/results/$(DRT_REPEAT_BASE) --work $(DRT_REPEAT_WORK)/compare/def
 
 final: route
 	$(BME_ORFS) finish
