@@ -58,7 +58,7 @@ drt-repeat:
 	rm -rf $(DRT_REPEAT_WORK)
 	mkdir -p $(DRT_REPEAT_WORK)/results/$(DRT_REPEAT_BASE) $(DRT_REPEAT_WORK)/objects/asap7/bme $(DRT_REPEAT_WORK)/compare
 	cp -a $(DRT_REPEAT_FROM)/objects/$(DRT_REPEAT_BASE) $(DRT_REPEAT_WORK)/objects/asap7/bme/
-	cp -a $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE)/5_1_grt.odb $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE)/5_1_grt.sdc \
+	cd $(DRT_REPEAT_FROM)/results/$(DRT_REPEAT_BASE) && cp -a 5_1_grt.odb 5_1_grt.sdc route.guide \
 		$(DRT_REPEAT_WORK)/results/$(DRT_REPEAT_BASE)/
 	$(MAKE) --no-print-directory -C $(BME_ROOT) -f $(FLOW_HOME)/Makefile \
 		DESIGN_CONFIG=$(BME_FLOW_DIR)/config.mk WORK_HOME=$(DRT_REPEAT_WORK) \
