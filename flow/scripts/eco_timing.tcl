@@ -225,7 +225,8 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
-# Reroute the nets of every touched cell; fails on a marker or an open
-bme_reroute_end $block [dict keys $::bme_touched] $::env(REPORTS_DIR)/5_4_eco_drc.rpt eco_timing
-
-write_db $::env(RESULTS_DIR)/5_route.odb
+# Reroute the nets of every touched cell and write 5_route.odb; fails on a
+# marker or an open, and then writes nothing. The block must not be written
+# after this: the open check has rewritten its wires.
+bme_reroute_end $block [dict keys $::bme_touched] $::env(REPORTS_DIR)/5_4_eco_drc.rpt eco_timing \
+  $::env(RESULTS_DIR)/5_route.odb

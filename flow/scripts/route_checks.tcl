@@ -51,6 +51,9 @@ proc bme_markers {report} {
 # The command wants a logger that Tcl cannot reach, so it gets none. A
 # warning from it then crashes the session, which fails the stage, never
 # passes it.
+# orderWires rewrites every net's wire in place and drops the router's patches
+# (the minimum-area RECTs), so a block that has been through it must never be
+# written: the caller writes the routed database first and checks after.
 proc bme_opens {block} {
   odb::orderWires NULL $block
   set decoder [odb::dbWireDecoder]
@@ -125,7 +128,10 @@ proc bme_destroy_wires {net} {
   return 1
 }
 
-proc bme_reroute_end {block names marker_report tag} {
+# out is the database to write: it is written under a temporary name after
+# the detailed route and before the open check, which spoils the block in
+# memory, and takes its name only when no marker and no open is left.
+proc bme_reroute_end {block names marker_report tag out} {
   set rerouted [dict create]
   foreach name [lsort $names] {
     set inst [$block findInst $name]
@@ -185,13 +191,19 @@ proc bme_reroute_end {block names marker_report tag} {
 
   lassign [bme_markers $marker_report] markers marker_nets unnamed
   puts "$tag: $markers router markers after the reroute ([llength $marker_nets] nets named, $unnamed markers with no net)"
+  set unchecked $out.unchecked
+  file delete -force $out $unchecked
+  write_db $unchecked
   lassign [bme_opens $block] checked opens
   foreach open $opens {
     puts "$tag: open $open"
   }
   puts "$tag: [llength $opens] of $checked signal nets open after the reroute"
   if {$markers || [llength $opens]} {
+    file delete -force $unchecked
     error "$tag: $markers router markers and [llength $opens] open nets after the reroute"
   }
+  file rename $unchecked $out
+  puts "$tag: wrote $out as routed, before the open check"
   return [dict size $rerouted]
 }
