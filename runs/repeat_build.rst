@@ -78,5 +78,53 @@ The release run's detailed route from its 5_1_grt.odb read 15,401 markers
 after iteration 0 and 1,577 after iteration 1, with 365,398 and 363,843 um of
 wire, in 28 minutes (peak 22.7 GB). The second clone's detailed route was
 not run: two detailed routes at eight threads do not fit in this machine's
-48 GB side by side, and the session ended first. Whether detailed route
-itself repeats is therefore still open.
+48 GB side by side, and the session ended first.
+
+Detailed route twice from one global-route database (commit e13bd4b)
+--------------------------------------------------------------------
+
+The first release 1.2 run (run release_12, a clean clone of commit e13bd4b,
+whose flow is that of a8945c0) went through detailed route on eight threads.
+``make -f flow/flow.mk drt-repeat`` then ran the stock detailed route step
+again, on eight threads, from that build's 5_1_grt.odb, .sdc and route
+guides and a copy of its objects folder, in a work folder of its own, after
+the release run's own detailed route had ended (the two never ran side by
+side). The target prints both logs' iterations and runs
+``scripts/stage_compare.py`` on the two results folders::
+
+    iteration   markers (both)   wire after it (both)
+    0           15,615           365,462 um
+    1            1,466           363,829 um
+    2              814           363,725 um
+    3               31           363,715 um
+    4                0           363,716 um
+
+    stage_compare: same  5_1_grt.odb: same bytes
+    stage_compare: same  5_1_grt.sdc: same bytes
+    stage_compare: same  5_2_route.odb: same bytes
+    stage_compare: PASS
+
+Detailed route repeats byte for byte from one global-route database on one
+machine at a fixed thread count: 22 min 53 s against 23 min 43 s of routing,
+peak 21.8 GB in both.
+
+The same code (a8945c0) routed on the machine of the previous session gave
+15,401 markers after iteration 0 and 365,398 um of wire, against 15,615 and
+365,462 um here. The machines differ, and that earlier build's databases were
+lost with its machine, so which stage first differs between the two machines
+was not found; a build compared with another only on the same machine.
+
+Summary
+-------
+
+On one machine at eight threads: synthesis and floorplan repeat byte for
+byte; placement, the clock tree and global route repeat in content, with the
+tool's own order of SDC derate lines and of pins on nets as the only
+differences; detailed route from one global-route database repeats byte for
+byte. Nothing of ours was found to write a time, a path or an unordered set
+into a stage result, and every stage of the flow runs at the pinned
+``NUM_CORES`` (our hooks' own openroad calls pass ``-threads``; the checks'
+single-session scripts write no stage result). The step not yet shown to repeat is detailed
+route from two builds' global-route databases that differ only in the order
+of pins on nets; the 1.0 difference (15,421 against 15,447 markers) falls
+there or in the machines, and its builds are no longer at hand.
