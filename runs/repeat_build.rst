@@ -114,6 +114,51 @@ The same code (a8945c0) routed on the machine of the previous session gave
 lost with its machine, so which stage first differs between the two machines
 was not found; a build compared with another only on the same machine.
 
+Third pair, one after the other (commits e13bd4b and b85a82a)
+---------------------------------------------------------------
+
+The second release 1.2 run (run release_12b, commit b85a82a, whose flow
+differs from e13bd4b's only in the timing ECO's write order, a stage after
+detailed route) is a second clean build on the same machine and thread
+count, started 20 minutes after release_12's sign-off had ended.
+``scripts/stage_compare.py`` on the two base results folders once
+release_12b's global route had ended::
+
+    stage_compare: same  1_synth.sdc: same lines in another order
+    stage_compare: same  3_3_place_gp.odb: bytes differ, same DEF
+    stage_compare: same  4_1_cts.odb: same DEF but for the order of pins on nets (4 lines)
+    stage_compare: same  5_1_grt.odb: same DEF but for the order of pins on nets (16 lines)
+    stage_compare: 23 results the same in content
+    stage_compare: PASS
+
+Their detailed routes, each from its own 5_1_grt.odb, do not agree:
+
+=========  ====================  ====================
+iteration  release_12            release_12b
+=========  ====================  ====================
+0          15,615 (365,462 um)   15,531 (365,411 um)
+1          1,466 (363,829 um)    1,463 (363,787 um)
+2          814 (363,725 um)      750 (363,683 um)
+3          31 (363,715 um)       12 (363,695 um)
+4          0 (363,716 um)        3 (363,695 um)
+5          \-                    0 (363,695 um)
+=========  ====================  ====================
+
+Since detailed route repeats byte for byte from one global-route database,
+the routes part on what differs between the two global-route databases, and
+the only difference there is the order in which nets list their pins. It
+starts at the tree step: in 4_1_cts.odb the scan enable net that
+repair_design buffers lists ``wire6871 A`` in one build where the other
+lists ``u_refine.u_lane_gate.u_icg_3 SE``, and the supply nets list the pins
+of the buffers ``wire6847`` to ``wire6877`` and ``load_slew6872`` to
+``load_slew6876`` in another order. Those buffers, their names, places and
+connections are the same in both; only the order in which the tool's
+repair_design (the stock command, called by flow/scripts/post_cts.tcl)
+connects them differs. No file of ours chooses that order. Rewriting every
+net's pins into a fixed order after each repair would hide it, but was not
+tried: it would edit the tool's database behind it and would have to be
+shown harmless to every later stage.
+
 Summary
 -------
 
@@ -124,7 +169,8 @@ differences; detailed route from one global-route database repeats byte for
 byte. Nothing of ours was found to write a time, a path or an unordered set
 into a stage result, and every stage of the flow runs at the pinned
 ``NUM_CORES`` (our hooks' own openroad calls pass ``-threads``; the checks'
-single-session scripts write no stage result). The step not yet shown to repeat is detailed
-route from two builds' global-route databases that differ only in the order
-of pins on nets; the 1.0 difference (15,421 against 15,447 markers) falls
-there or in the machines, and its builds are no longer at hand.
+single-session scripts write no stage result). Two clean builds do not repeat after
+detailed route: the tool's repair_design connects the buffers it inserts in
+an order that varies between builds (first seen in 4_1_cts.odb), and the
+detailed router's result follows that order. The cause is the tool's, with
+the evidence above; it is listed in the README.
