@@ -296,3 +296,39 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - \-
      - all 23 stage results the same in content (the tool's SDC line order and supply-net pin order aside); detailed route not repeated
+   * - release_12 (runs/release_12.rst)
+     - e13bd4b, ``make record``, clean clone, eight threads
+     - GDS, timing ECO and whole sign-off run: SIGNOFF FAIL (routing, drc, lvs)
+     - +34.1 (sign-off, func SS)
+     - 0
+     - +1.9 (sign-off, func and shift FF, scan_in[8] to its first flop)
+     - 0
+     - 0 router markers; sign-off routing 16,167 M2 minimum-area and 3,253 M3 corner-spacing markers, drc 18,019 V1.M2.EN.2, lvs 5 M2 shapes missing: the ECO wrote its database after orderWires had dropped every patch
+     - ``cell_area_um2`` 8,042.6, function 7,935.7 and spares 106.9 (1.35%); 1,790 hold cells; 61.86 mW
+   * - eco_patch_fix (runs/release_12.rst)
+     - b85a82a's timing ECO on release_12's base database, seven threads
+     - timing ECO, finish, GDS; sign-off routing, drc, lvs and slack only
+     - +34.1 (sign-off, func SS)
+     - 0
+     - +1.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing, drc, lvs pass)
+     - the ECO's database keeps its patches; taken into release_12b
+   * - repeat_drt (runs/repeat_build.rst)
+     - e13bd4b, ``make -f flow/flow.mk drt-repeat`` from release_12's 5_1_grt.odb, eight threads
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers
+     - 5_2_route.odb the same bytes as release_12's; 15,615, 1,466, 814, 31 and 0 markers in both
+   * - repeat_grt, third pair (runs/repeat_build.rst)
+     - release_12 (e13bd4b) against release_12b (b85a82a), one after the other, eight threads
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router markers in both
+     - all 23 stage results through global route the same in content; detailed routes differ (15,615 against 15,531 markers after iteration 0), from the order in which the tool's repair_design connects its buffers at the tree step
