@@ -587,7 +587,8 @@ A metal-only change starts from the released layout, whose base masks exist,
 never from a rebuild. ``make base-unpack`` unpacks the release's routed
 database, its SDC, netlist and the flow's parasitics from base/ into
 build/base and checks each file against its checksum (base/MANIFEST gives the
-run and commit that made them). The change then runs as a flow variant of its
+run and commit that made them: for release 1.2, run release_12b of commit
+b85a82a). The change then runs as a flow variant of its
 own on that 6_final.odb:
 
 1. ``global_route -start_incremental``.
@@ -598,7 +599,10 @@ own on that 6_final.odb:
    ``global_route -end_incremental`` and ``detailed_route``.
 4. Write 6_1_fill.odb with its SDC in the variant's results and run the stock
    report and GDS steps (``make do-6_report do-gds`` with that
-   ``FLOW_VARIANT``).
+   ``FLOW_VARIANT``). Write the database before any open check that runs
+   ``odb::orderWires`` (flow/scripts/route_checks.tcl does): that command
+   rewrites every wire in place and drops the router's patches, which failed
+   sign-off's routing, drc and lvs checks in run release_12.
 
 Signals stay on M1 to M7 with their vias. M8 and M9 carry the chip's power,
 and nothing on them or on V7 and V8 may change. No cell may be added, removed

@@ -83,3 +83,68 @@ sign-off figure asks for, at a cost in hold cells against their limit of
 Not checked: the split comes from one run. Hold cell sizing, new in release
 1.2, moves more links close to the margin, so the release run repeats this
 measurement.
+
+Release 1.2 (run hold_gap_12b)
+------------------------------
+
+The same measurement on run release_12b (commit b85a82a), after its
+sign-off, from the release clone, on two threads::
+
+    make -f flow/flow.mk hold-gap NUM_CORES=2 HOLD_GAP_DIR=<folder>
+
+The split by estimate was again read from gap_global_route.tsv with a few
+lines of Python, not by a committed script. Summary (estimated minus
+extracted hold slack, ps, endpoints under 30 ps at sign-off)::
+
+    class       endpoints  under 30 ps  global route mean  p90   p99   max   tree mean  p90   p99   max
+    scan_shift  8429       7823         0.6                1.5   3.9   15.9  0.3        1.2   4.0   19.2
+    core_input  1399       870          5.3                10.4  13.3  14.7  2.4        8.3   12.2  14.7
+    register    7041       2663         1.4                2.9   7.9   18.0  0.6        1.7   7.2   16.3
+    other       255        19           6.8                13.6  15.6  15.7  9.2        18.2  28.6  30.5
+
+Shift links split by the global route's estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimated hold slack (ps)
+     - links
+     - largest gap (ps)
+     - worst sign-off slack (ps)
+   * - under 12
+     - 47
+     - 3.7
+     - 8.09
+   * - 12 to 14
+     - 136
+     - 6.5
+     - 7.01
+   * - 14 to 17
+     - 3,113
+     - 8.5
+     - 6.28
+   * - 17 to 20
+     - 2,027
+     - 11.3
+     - 7.33
+   * - 20 to 30
+     - 2,433
+     - 15.9
+     - 4.85
+   * - 30 and over
+     - 673
+     - 15.1
+     - 17.84
+
+Where the margin binds (estimates under 14 ps) the gap was at most 6.5 ps,
+so the 10 ps margin again covers it with 3.5 ps to spare, and no shift link
+missed at sign-off. But with hold cell sizing the links sit closer to the
+margin than in 1.1, and gaps of 8.5 to 15.9 ps on links estimated between
+14 and 30 ps, which no repair pass touches, leave sign-off slack as low as
+4.85 ps (``u_hash_table.g_reference[1].g_bank[1].data[48]``, estimated 20.8
+ps). The worst hold endpoint of the block is a scan input link (class
+other): ``scan_in[8]`` to ``u_refine.lane[227]``, estimated 16.3 ps and 3.1
+ps at sign-off, a gap of 13.2 ps on a long wire from the port. The margin
+stays at 10 ps; raising it to the largest gap (16 ps) would add delay on the
+3,113 links estimated between 14 and 17 ps, a cost in hold cells that was
+not measured. Both slacks are listed as weaknesses in the README.

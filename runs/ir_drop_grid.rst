@@ -10,7 +10,7 @@ drop of 2.47% on VDD and 2.88% on VSS against the 2% limit, both worst at
 How we measured
 ---------------
 
-flow/scripts/ir_map.tcl solves one supply net with analyze_power_grid as
+flow/scripts/ir_map.tcl (as held by commit b66cdef; since taken out of flow/, as make runs it nowhere) solves one supply net with analyze_power_grid as
 sign-off does: the workload's instance power at TT from sign-off's
 power/instances.tsv, plus the 3 mW and 2 mW that the specification assumes
 for each 256x128 and 256x64 SRAM, 0.7 V, the platform's layer resistances with
@@ -157,7 +157,7 @@ each SRAM is one node in the solver.
 Tracks
 ------
 
-flow/scripts/ir_tracks.tcl counts the share of each layer's track length
+flow/scripts/ir_tracks.tcl (as held by commit b66cdef; since taken out of flow/) counts the share of each layer's track length
 within the core that lies within minimum spacing plus half a minimum wire of a
 supply shape, straps and via pads alike:
 

@@ -332,3 +332,21 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - 0 router markers in both
      - all 23 stage results through global route the same in content; detailed routes differ (15,615 against 15,531 markers after iteration 0), from the order in which the tool's repair_design connects its buffers at the tree step
+   * - release_12b (runs/release_12.rst), release 1.2
+     - b85a82a, ``make record``, clean clone, eight threads
+     - GDS, timing ECO and whole sign-off run: SIGNOFF PASS
+     - +38.3 (sign-off, func SS)
+     - 0
+     - +3.12 (sign-off, func and shift FF, scan_in[8] to its first flop)
+     - 0
+     - 0 (router, sign-off routing and DRC)
+     - ``cell_area_um2`` 8,042.6: function 7,935.7 and spares 106.9 (1.35%); 1,790 hold cells; 61.87 mW; base/ archived
+   * - hold_gap_12b (runs/hold_gap_shift.rst)
+     - b85a82a, on release_12b's databases
+     - sign-off timing of release_12b against the estimates
+     - \-
+     - \-
+     - shift links: gap at most 6.5 ps on the 183 links estimated under 14 ps, up to 15.9 ps on links estimated 20 to 30 ps; worst link 4.85 ps at sign-off
+     - \-
+     - \-
+     - \-

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Small PNG map of static drop from the voltage files of flow/scripts/ir_map.tcl.
+"""Small PNG map of static drop from the voltage files of ir_map.tcl (flow/scripts, as held by commit b66cdef).
 
 Usage: scripts/ir_image.py OUT.png LIMIT_PCT VDD.voltage.csv VSS.voltage.csv ...
 

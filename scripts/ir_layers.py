@@ -4,7 +4,7 @@
 Usage: scripts/ir_layers.py NET.raw VOLTS [X Y]
 
 NET.raw is ngspice's operating point of the deck that write_pg_spice gives
-(flow/scripts/ir_map.tcl with BME_IR_SPICE set). Without X and Y the worst M1
+(ir_map.tcl with BME_IR_SPICE set, as held in flow/scripts by commit b66cdef). Without X and Y the worst M1
 node is taken.
 """
 
