@@ -16,6 +16,7 @@ SEGMENT_PIXELS = 16
 TABLE_WORDS = 256
 PAIRING_READS = range(1, 17)
 REFINE_READS = range(22, 32)
+WINDOW_CHANGE = range(PAIRING_READS[-1] + 1, REFINE_READS[0])
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "bme_pkg.sv"
 
 
@@ -91,6 +92,7 @@ RESULT_FIELDS = (
     ("dya", 120, 2, True),
     ("dxb", 122, 3, True),
     ("dyb", 125, 2, True),
+    ("window_change", 127, 1, False),
 )
 
 
@@ -184,6 +186,7 @@ class Block:
         self.refine_rows = [[None] * 10 for _ in range(2)]
         self.best = None
         self.fields = None
+        self.window_change = 0
 
     def pairing(self):
         self.best = []
@@ -216,6 +219,7 @@ class Block:
             "hits0": self.hits[0], "hits1": self.hits[1],
             "lambda": self.lam,
             "dxa": dxa, "dya": dya, "dxb": dxb, "dyb": dyb,
+            "window_change": self.window_change,
             "cost_a": cost_a,
         }
         return pack_result(self.fields)
@@ -289,7 +293,7 @@ class Core:
         in_reset = self.in_reset()
         self.reset_sync = [pins.rst_n, self.reset_sync[0]]
         events = {"edge": n, "reset": in_reset, "pix_taken": False, "hash_taken": False,
-                  "accepted": None, "completed": None, "result": None}
+                  "accepted": None, "completed": None, "result": None, "written": None}
         if in_reset:
             self._reset()
             return events
@@ -345,10 +349,16 @@ class Core:
             self._read(*reading[0])
         elif self.queue:
             address, data = self.queue.popleft()
+            events["written"] = (address, data)
             ref, row, segment = address >> 9 & 1, address >> 3 & 0x3F, address & 7
             line = self.window[ref][row]
             for index in range(SEGMENT_PIXELS):
                 line[SEGMENT_PIXELS * segment + index] = (data >> (8 * index)) & 0xFF
+
+            # Window change flag of the blocks between their pairing and refinement reads
+            for block in self.in_flight:
+                if n - block.last in WINDOW_CHANGE:
+                    block.window_change = 1
         if pins.pix_valid and pix_ready:
             events["pix_taken"] = True
             self.queue.append((pins.pix_addr & 0x3FF, pins.pix_data))

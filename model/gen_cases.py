@@ -28,6 +28,7 @@ class Item:
         self.address = address
         self.not_before = not_before
         self.taken = None
+        self.written = None
 
 
 class Source:
@@ -98,6 +99,7 @@ class Stimulus:
         self.checks = []
         self.result_checks = []
         self.results = {}
+        self.write_edges = set()
         self.outcomes = []
         self.cycles = 0
 
@@ -1076,7 +1078,9 @@ def case_cold_start(columns):
 
 def case_window_race(columns):
     stimulus = Stimulus("window_race", 133, columns,
-                        "Window writes racing a block's reads: rows written between the pairing and refinement reads.")
+                        "Window writes racing a block's reads: rows written between the pairing and refinement reads, "
+                        "then writes at and around slots 17 to 21, at the full block rate, behind a full loader queue, "
+                        "against table operations and across core resets, and the window-change flag they set.")
     stimulus.fill_window()
     stimulus.ring_write(5, 12)
     last = 1250
@@ -1148,6 +1152,127 @@ def case_window_race(columns):
     stimulus.expect(lambda: 2 * sum(stimulus.results[end]["cost"] < stimulus.results[end]["cost_a"]
                                     for end in better) >= len(better),
                     "rewritten reference 1 rows move phase B below phase A in at least half of the blocks")
+    return window_change_groups(stimulus, last + 150)
+
+
+# The flag's groups share window_race's run, since the bench takes at most
+# twelve runs.
+def window_change_groups(stimulus, last):
+    bucket = stimulus.fresh_bucket()
+    stimulus.insert(0, bucket, 0x5A5A, 30, 10)
+    stimulus.insert(1, bucket, 0x5A5A, 33, 12)
+    block_hash = stimulus.block_hash(bucket, 0x5A5A)
+
+    # Slots are written out rather than taken from the model, so that a change of the model's schedule
+    # fails the checks below instead of moving the writes with it
+    first, last_slot = 17, 21
+
+    def send(last, flag, writes, header=None):
+        """A block ending at edge last whose writes from edge last to its result are exactly writes."""
+        pixels = stimulus.compose(stimulus.near((30, 10)), stimulus.near((33, 12)))
+        stimulus.send_block(last - 8 if header is None else header, block_hash, (31, 11), pixels)
+        stimulus.outcomes.append((last, True))
+        wanted = set(writes)
+        stimulus.expect(lambda: {edge for edge in stimulus.write_edges if last <= edge < last + bme.LATENCY} == wanted,
+                        f"block ending at edge {last}: pixel writes at edges {sorted(wanted)}")
+        stimulus.expect_result(last, lambda fields: fields["window_change"] == flag, f"window change flag {flag}")
+
+    def write(edge, not_before=None):
+        """A segment written at edge, offered one edge before unless told otherwise."""
+        ref, row, segment = stimulus.random.randrange(2), stimulus.random.randrange(32, 64), stimulus.random.randrange(8)
+        pixels = [stimulus.random.randrange(256) for _ in range(16)]
+        item = stimulus.write_segment(ref, row, segment, pixels, not_before=edge - 1 if not_before is None else not_before)
+        stimulus.expect(lambda: item.written == edge, f"pixel write at edge {edge}")
+        return item
+
+    # One write at each boundary, then one at every edge of the window
+    for offsets in ((first,), (last_slot,), tuple(range(first, last_slot + 1))):
+        for offset in offsets:
+            write(last + offset)
+        send(last, 1, [last + offset for offset in offsets])
+        last += 120
+
+    # Nearest free edges outside: L itself, L - 1, and L + 32 after the refinement reads
+    for offset in (0, -1, 32):
+        write(last + offset)
+        send(last, 0, [last + offset] if offset >= 0 else [])
+        last += 120
+
+    # Two entries offered at slots 22 and 23 wait out the refinement reads and drain at L + 32 and L + 33
+    write(last + 32, not_before=last + 22)
+    write(last + 33, not_before=last + 23)
+    send(last, 0, [last + 32, last + 33])
+    last += 120
+
+    # Full rate. Blocks 48 apart take the two slot counters in turn, so this pattern has a flagged block
+    # before and after an unflagged one on each counter. Unflagged blocks get a write at their own L, with
+    # the previous block at slot 48, and one at slot 40.
+    pattern = (1, 0, 0, 1, 0, 1, 1, 0, 1)
+    inside = iter((18, 19, 20, 17, 21))
+    for index, flag in enumerate(pattern):
+        if flag:
+            writes = [last + next(inside)]
+        else:
+            writes = [last, last + 40] if index else [last + 40]
+        for edge in writes:
+            write(edge)
+        send(last, flag, writes + ([last + 48] if index + 1 < len(pattern) and not pattern[index + 1] else []))
+        last += 48
+    last += 72
+
+    # Full queue: two entries taken at L + 10 and L + 11 drop the ready, and the slot 17 write lets a third
+    # and fourth in, so all four drain at L + 17 to L + 20
+    held = [write(last + slot, not_before=last + 10) for slot in range(first, first + 4)]
+    stimulus.expect(lambda last=last: [item.taken for item in held] == [last + 10, last + 11, last + 18, last + 19],
+                    "full loader queue taken at L + 10, L + 11, L + 18 and L + 19")
+    stimulus.expect(lambda last=last: all(stimulus.trace.core_outputs[cycle]["pix_ready"] == 0
+                                          for cycle in range(last + 12, last + first + 1)),
+                    "win_pix_ready low from L + 12 to L + 17")
+    send(last, 1, [last + slot for slot in range(first, first + 4)])
+    last += 120
+
+    # Table insert reading at L + 17 and writing at L + 19, then a clear writing its words from L + 17
+    def taken_at(item, edge):
+        stimulus.expect(lambda: item.taken == edge, f"table operation taken at edge {edge}")
+
+    taken_at(stimulus.insert(1, stimulus.fresh_bucket(), 0x1234, 50, 20, not_before=last + 16), last + 16)
+    send(last, 0, [])
+    last += 120
+    taken_at(stimulus.clear(0, not_before=last + 16), last + 16)
+    send(last, 0, [])
+    last += bme.TABLE_WORDS + 80
+
+    # Core reset between a flagged write and its result, in refinement, then a block in the first cycle after.
+    # The result never comes, and the next block must not inherit the flag.
+    dropped = last
+    write(dropped + 18)
+    stimulus.outcomes.append((dropped, True))
+    stimulus.expect(lambda: dropped not in stimulus.results, "no result from a block dropped by a core reset")
+    core_low = dropped + 30
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_n[core_low + 5] = 1
+    stimulus.send_block(dropped - 8, block_hash, (31, 11), stimulus.compose((30, 10), (33, 12)))
+    header = core_low + 5 + 2
+    last = header + 8
+    send(last, 0, [], header=header)
+    last += 150
+
+    # The same with the reset edges from L + 58, so the result register is never loaded. The first block after
+    # has a write of its own and the one after it none.
+    late = last
+    write(late + 21)
+    stimulus.outcomes.append((late, True))
+    stimulus.expect(lambda: late not in stimulus.results, "no result from a block dropped at slot 58")
+    stimulus.send_block(late - 8, block_hash, (31, 11), stimulus.compose((30, 10), (33, 12)))
+    core_low = late + 56
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_n[core_low + 3] = 1
+    header = core_low + 3 + 2
+    last = header + 8
+    write(last + 20)
+    send(last, 1, [last + 20], header=header)
+    last += 48
+    send(last, 0, [])
     stimulus.cycles = last + bme.LATENCY + 10
     return stimulus
 
@@ -1286,8 +1411,30 @@ def summary(stimulus, trace):
     offsets = {(fields["dxa"], fields["dya"]) for fields in results} | {(fields["dxb"], fields["dyb"]) for fields in results}
     lambdas = sorted({fields["lambda"] for fields in results})
     slots = sum(fields["slot0"] + fields["slot1"] for fields in results)
+    flags = sum(fields["window_change"] for fields in results)
     return (f"{len(results)} results, hits {dict(sorted(hits.items()))}, {len(offsets)} offsets, "
-            f"slot 1 won {slots} times, lambdas {lambdas[:12]}{'...' if len(lambdas) > 12 else ''}")
+            f"slot 1 won {slots} times, window change {flags}, "
+            f"lambdas {lambdas[:12]}{'...' if len(lambdas) > 12 else ''}")
+
+
+def match_writes(stimulus, trace):
+    """Edge at which each loader beat reached its SRAM, following the queue through the model's trace."""
+    taken = {item.taken: item for item in stimulus.pix.items if item.taken is not None}
+    queue = deque()
+    for cycle, happened in enumerate(trace.core_events):
+        if not happened:
+            continue
+        if happened["reset"]:
+            queue.clear()
+            continue
+        if happened["written"]:
+            item = queue.popleft()
+            if (item.address, item.data) != happened["written"]:
+                raise bme.ModelError(f"{stimulus.name}: edge {cycle} writes a beat out of order")
+            item.written = cycle
+            stimulus.write_edges.add(cycle)
+        if happened["pix_taken"]:
+            queue.append(taken[cycle])
 
 
 def build(name, columns, out, dump_folder=None):
@@ -1298,6 +1445,8 @@ def build(name, columns, out, dump_folder=None):
     trace = bme.simulate(stimulus, timeline, columns)
     stimulus.results = {happened["result"].last: happened["result"].fields for happened in trace.core_events
                         if happened and happened["result"]}
+    stimulus.trace = trace
+    match_writes(stimulus, trace)
     for condition, text in stimulus.checks:
         if not condition():
             raise bme.ModelError(f"{name}: the run did not do what it is for: {text}")

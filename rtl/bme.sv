@@ -196,6 +196,7 @@ module bme
   logic                                 vector_start_a;
   logic                                 vector_start_b;
   logic                                 result_load;
+  logic                                 window_change;
   logic [1:0][6:0]                      best_x;
   logic [1:0][5:0]                      best_y;
   logic [1:0]                           best_slot;
@@ -212,6 +213,7 @@ module bme
     .clk            (clk),
     .rst            (rst),
     .dp_start       (dp_start),
+    .pixel_write    (pixel_write),
     .rd_en          (rd_en),
     .refine_read    (refine_read),
     .read_index     (read_index),
@@ -221,7 +223,8 @@ module bme
     .load_index     (load_index),
     .vector_start_a (vector_start_a),
     .vector_start_b (vector_start_b),
-    .result_load    (result_load)
+    .result_load    (result_load),
+    .window_change  (window_change)
   );
 
   bme_pair u_pair (
@@ -282,6 +285,7 @@ module bme
     .vector_start_a  (vector_start_a),
     .vector_start_b  (vector_start_b),
     .result_load     (result_load),
+    .window_change   (window_change),
     .dp_col_x        (dp_col_x),
     .dp_col_y        (dp_col_y),
     .dp_blk_pos      (dp_blk_pos),

@@ -15,6 +15,7 @@ module bme_cost
   input  logic                                 vector_start_a,
   input  logic                                 vector_start_b,
   input  logic                                 result_load,
+  input  logic                                 window_change,
 
   input  logic [6:0]                           dp_col_x,
   input  logic [5:0]                           dp_col_y,
@@ -315,7 +316,7 @@ module bme_cost
   assign offset_b_y = best_row - 2'd1;
 
   assign result = {
-    1'b0,
+    window_change,
     offset_b_y,
     offset_b_x,
     offset_a_y,

@@ -10,6 +10,7 @@ module bme_ctrl
   input  logic       clk,
   input  logic       rst,
   input  logic       dp_start,
+  input  logic       pixel_write,
 
   output logic       rd_en,
   output logic       refine_read,
@@ -22,12 +23,15 @@ module bme_ctrl
 
   output logic       vector_start_a,
   output logic       vector_start_b,
-  output logic       result_load
+  output logic       result_load,
+  output logic       window_change
 );
 
   // Schedule in slots
   localparam int PAIR_READ_LAST = 16;
   localparam int REFINE_READ_FIRST = 22;
+  localparam int CHANGE_FIRST = PAIR_READ_LAST + 1;
+  localparam int CHANGE_LAST = REFINE_READ_FIRST - 1;
   localparam int REFINE_READ_LAST = 31;
   localparam int PAIR_LOAD_FIRST = 3;
   localparam int PAIR_LOAD_LAST = 18;
@@ -164,6 +168,32 @@ module bme_ctrl
       vector_start_a <= vector_start_a_next;
       vector_start_b <= vector_start_b_next;
       result_load <= result_load_next;
+    end
+  end
+
+  // Window change flag. A pixel write between a block's pairing and
+  // refinement reads marks that block's result. A block's result load (slot
+  // LATENCY - 1) always falls between its own gap and the next block's, which
+  // opens BLOCK_INTERVAL + CHANGE_FIRST slots after its start, so one flag
+  // serves both counters and is cleared as the result is loaded.
+  logic window_write;
+
+  always_comb begin
+    window_write = 1'b0;
+    for (int block = 0; block < 2; block++) begin
+      if (pixel_write && in_window(slot[block], CHANGE_FIRST, CHANGE_LAST)) begin
+        window_write = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_change <= 1'b0;
+    end else if (window_write) begin
+      window_change <= 1'b1;
+    end else if (result_load) begin
+      window_change <= 1'b0;
     end
   end
 

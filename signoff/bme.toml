@@ -61,11 +61,6 @@ modes = ["func", "ring"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
 
 [[allow]]
-what = "constant_output"
-names = ["res_data[127]"]
-reason = "reserved result bit, tied low"
-
-[[allow]]
 what = "unread_input"
 names = ["win_hash_data[38]", "win_hash_data[39]", "win_hash_data[42]", "win_hash_data[43]", "win_hash_data[44]", "win_hash_data[45]", "win_hash_data[46]", "win_hash_data[47]", "win_hash_data[48]", "win_hash_data[49]", "win_hash_data[50]", "win_hash_data[51]", "win_hash_data[52]", "win_hash_data[53]", "win_hash_data[54]", "win_hash_data[55]", "win_hash_data[56]", "win_hash_data[57]", "win_hash_data[58]", "win_hash_data[59]", "win_hash_data[60]", "win_hash_data[61]", "win_hash_data[62]", "win_hash_data[63]"]
 reason = "bits that the table operation format leaves unused"

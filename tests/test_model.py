@@ -177,3 +177,60 @@ def test_acknowledge_is_masked_while_rst_n_is_low():
     for _ in range(4):
         node.edge(bme.RingPins(1), 1, 0)
     assert node.req == 1
+
+
+def block_beats(last, position):
+    beats = {last - 8: (1, bme.header_beat(0, 20, 20, position))}
+    for row in range(8):
+        beats[last - 7 + row] = (0, bme.row_beat([row] * 8))
+    return beats
+
+
+def run_with_writes(cycles, beats, offered, low=()):
+    """rst_n low in cycles 0, 1 and low; one pixel beat offered in each cycle of offered. Returns the
+    outputs of every cycle and the edges that wrote a segment."""
+    core = fresh_core()
+    seen = []
+    written = []
+    for cycle in range(cycles):
+        seen.append(core.outputs())
+        beat = beats.get(cycle, (0, 0))
+        pins = bme.CorePins(rst_n=int(cycle >= 2 and cycle not in low), blk_valid=int(cycle in beats),
+                            blk_first=beat[0], blk_data=beat[1], pix_valid=int(cycle in offered),
+                            pix_addr=bme.window_address(1, 30, 2), pix_data=cycle)
+        if core.edge(pins, 0, None)["written"]:
+            written.append(cycle)
+    return seen, written
+
+
+def window_change_of(offset):
+    # block ending at edge 40, one segment offered at 40 + offset - 1 and written at 40 + offset
+    last = 40
+    seen, written = run_with_writes(last + 62, block_beats(last, 1), {last + offset - 1})
+    assert written == [last + offset]
+    assert seen[last + 60]["res_valid"] == 1
+    return seen[last + 60]["res_data"] >> 127
+
+
+def test_window_change_at_slots_17_and_21():
+    assert window_change_of(17) == 1
+    assert window_change_of(21) == 1
+
+
+def test_no_window_change_at_the_nearest_free_edges_outside():
+    # slots 1 to 16 and 22 to 31 are reads, so L and L + 32 are the nearest edges that write
+    assert window_change_of(0) == 0
+    assert window_change_of(32) == 0
+
+
+def test_core_reset_drops_a_flagged_block():
+    # write at L + 18, rst_n low in cycles L + 25 and L + 26, a second block from the first edge after
+    last = 40
+    after = last + 29 + 8
+    beats = {**block_beats(last, 1), **block_beats(after, 2)}
+    seen, written = run_with_writes(after + 62, beats, {last + 17}, low={last + 25, last + 26})
+    assert written == [last + 18]
+    assert not any(outputs["res_valid"] for outputs in seen[3:after + 60])
+    assert seen[after + 60]["res_valid"] == 1
+    fields = bme.unpack_result(seen[after + 60]["res_data"])
+    assert (fields["position"], fields["window_change"]) == (2, 0)
