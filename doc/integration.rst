@@ -463,8 +463,22 @@ Latency and upstream rules
 * Blocks whose last beats are closer than 48 cycles are dropped, and a dropped
   block gives no result.
 * A window write or table insert taken while a block is in flight has the
-  exact outcome that the interface description gives, so fetch may reload
-  rows at the full block rate.
+  exact outcome that the interface description gives (section Window
+  writes). Fetch may reload rows at the full block rate, but a reload can
+  flag the blocks it lands on.
+* Result bit 127 is the window-change flag. It is 1 when a pixel write was
+  made at an edge from ``L + 17`` to ``L + 21`` of the block, after its last
+  pairing read and before its first refinement read, whatever segment the
+  write held. The block's refinement then saw other window contents than its
+  pairing, and mode decision can distrust it or search it again.
+* A write taken into an empty queue at any edge from ``L`` to ``L + 20``
+  flags the block, because the queue's head waits out the pairing reads and
+  is written at ``L + 17`` at the earliest. Writes made at ``L`` and at
+  ``L + 32`` to ``L + 47`` flag nothing. At the full block rate these are 17
+  of every 48 edges.
+* With ``win_pix_valid`` held high at the full block rate a write is made at
+  ``L + 17`` to ``L + 21`` of every block, so every result is flagged (all
+  140 results of the bench run ``workload``).
 
 Port budgets
 ------------

@@ -260,7 +260,8 @@ driven during the first cycle of the reset.
    * - [126:125]
      - phase B vertical offset, signed
    * - [127]
-     - reserved, always 0
+     - window change: 1 when a pixel write was made at an edge from ``L + 17``
+       to ``L + 21`` of this block (see Window writes)
 
 Vectors are final positions minus the co-located position.
 
@@ -283,6 +284,45 @@ refinement read (the slots are in the specification) takes the window as it
 is at its own edge, so a segment written between two reads of one block is
 seen by the later read only. Writes made while a block is in flight are
 allowed, and their outcome is exactly this.
+
+Edges ``L + 17`` to ``L + 21`` of an accepted block fall between its last
+pairing read and its first refinement read, and no block reads at them. A
+write made at one of these edges sets the block's window-change flag (result
+bit 127), whatever reference and segment it holds and whether or not the
+block reads that segment. A write made at any other edge does not set it,
+and neither does a table insert or clear. A block that is dropped for ending
+less than 48 cycles after the last accepted one has no such edges of its own.
+A write made 17 to 21 edges after its last beat flags only an accepted block
+for which it falls at ``L + 17`` to ``L + 21``. The flag goes by the edge at
+which the write is made, not the one at which it was taken. Because the
+queue's head waits out the pairing reads, every write taken into an empty
+queue at an edge from ``L`` to ``L + 20`` sets it.
+
+Example, for a block with ``L`` = 1000 and an empty queue:
+
+.. list-table::
+   :header-rows: 1
+
+   * - write taken at edge
+     - made at edge
+     - seen by
+     - bit 127
+   * - 999
+     - 1000
+     - every read of the block
+     - 0
+   * - 1000
+     - 1017, after the pairing reads at 1001 to 1016
+     - the refinement reads only
+     - 1
+   * - 1020
+     - 1021
+     - the refinement reads only
+     - 1
+   * - 1021
+     - 1032, after the refinement reads at 1022 to 1031
+     - no read of the block
+     - 0
 
 Table operations
 ----------------
@@ -353,7 +393,8 @@ Outcomes where requests meet:
        taken while an insert runs, so an earlier insert is cleared and a later
        one survives
    * - window write against a block's reads
-     - each read sees the writes made at earlier edges (above)
+     - each read sees the writes made at earlier edges; a write made at
+       ``L + 17`` to ``L + 21`` sets the block's window-change flag (above)
    * - ring write to a node with an open transfer
      - the write waits in the pending register; the newest pending write wins
        and is sent when the transfer closes

@@ -86,7 +86,8 @@ among equal costs the lowest index wins. Phase B's centre is phase A's winner,
 so the final cost is never above phase A's, unless a window write lands
 between the pairing reads and the refinement reads (see the interface
 description): phase A's fixed side comes from the pairing reads and phase B's
-moving rows from the later reads.
+moving rows from the later reads. Such a block carries the window-change flag
+in its result (see Window-change flag below).
 
 Cost
 ~~~~
@@ -108,8 +109,9 @@ at edge ``L`` is used from the next block on). The largest cost is
 16,320 + 3,825 = 20,145, which fits the 15-bit field.
 
 The result carries phase B's winning cost and ``sad_bi``, the two final
-vectors, both pairing SADs and slots, the hit counts, lambda and the offsets
-chosen in each phase. The field map is in the interface description.
+vectors, both pairing SADs and slots, the hit counts, lambda, the offsets
+chosen in each phase and the window-change flag. The field map is in the
+interface description.
 
 Pipeline and schedule
 ---------------------
@@ -140,7 +142,8 @@ Pipeline and schedule
      - all
    * - control
      - ``bme_ctrl``
-     - slot counters of the blocks in flight, the fixed latency
+     - slot counters of the blocks in flight, the fixed latency, the
+       window-change flag
      - 0 to 60
    * - pairing
      - ``bme_pair``
@@ -220,6 +223,36 @@ kept in the path to ``LATENCY``, which is the same for every block.
 A lookup reads its banks at edge ``H + 1``, registers the SRAM data at
 ``H + 2``, matches the ways at ``H + 3`` and fills the candidate slots at
 ``H + 4``, so the candidates are ready well before the eighth row.
+
+Window-change flag
+~~~~~~~~~~~~~~~~~~
+
+Edges ``L + 17`` to ``L + 21``, the block's gap, lie between its last pairing
+read (``L + 16``) and its first refinement read (``L + 22``). No block reads
+the window in a gap, so a queued pixel write is always made there, and it is
+seen by the block's refinement reads but not by its pairing reads. Mode
+decision needs to know, so that it can distrust such a block or search it
+again, and the result carries a flag for it in bit 127.
+
+The flag is one register in ``bme_ctrl`` (``window_change``). It is set at
+every edge in a gap (either slot counter at 17 to 21) at which the loader
+queue's head is written to one of the four pixel SRAMs, whatever the segment
+holds. It is cleared at the edge at which the result is loaded (slot 59) and
+at every reset edge, and the result loaded at that edge takes the flag as it
+stood before the edge. Table inserts and clears never set it.
+
+One register serves both slot counters because a result load always falls
+between the gaps of two blocks. The block before ended at least 48 edges
+earlier, so it loaded its result by ``L + 11``, and the block after opens its
+gap at ``L + 65`` at the earliest, six edges after this block's load at
+``L + 59``. During a gap the other counter is idle, and a write in a gap never
+meets a result load at one edge. The ``flag`` task of the mutant proofs
+proves both on the RTL, from a start of zeros and for any inputs
+(verification description, section Mutant proofs). For the block of the
+example under Normal operation (``L`` = 1000), a write made at edge 1019 sets
+the flag, the result loaded at edge 1059 takes it and clears the register,
+and a next block ending at edge 1048 has its gap at edges 1065 to 1069. A
+core reset drops the blocks in flight and clears the flag with them.
 
 Size
 ~~~~

@@ -32,7 +32,8 @@ Runs
    * - ``workload``
      - blocks every 48 cycles with both loader buses always valid; all nine
        hit combinations; gives ``FIGURE block_interval_cycles`` and the
-       activity for power
+       activity for power. Writes are made in slots 17 to 21 of every block,
+       so all 140 results carry the window-change flag
    * - ``traffic``
      - random gaps, intervals, inserts, clears, window writes and ring writes
    * - ``ties``
@@ -66,20 +67,58 @@ Runs
    * - ``window_race``
      - window writes before, between and after a block's pairing and
        refinement reads, including reference 1 rows rewritten at slots 17 to
-       21
+       21; the blocks with a write made at slots 17 to 21, 46 of the first
+       52, carry the window-change flag. The blocks with ``L`` from 4334 to
+       6914 are the flag's own groups: one write made at ``L + 17``, one at
+       ``L + 21``, and one at each edge from ``L + 17`` to ``L + 21`` (flag
+       set); writes made at ``L - 1``, ``L`` and ``L + 32``, the nearest free
+       edges outside, and two offered at ``L + 22`` and ``L + 23`` that wait
+       out the refinement reads (flag clear); nine blocks 48 cycles apart,
+       flagged and unflagged on each slot counter, the unflagged ones with
+       writes at their own ``L`` and at ``L + 40``; a full queue taken at
+       ``L + 10``, ``L + 11``, ``L + 18`` and ``L + 19`` and made at
+       ``L + 17`` to ``L + 20``; an insert and a clear taken at ``L + 16``,
+       so that they reach the tables in slots 17 to 21 (flag clear); a write
+       made at ``L + 40``, which is slot 20 of a block that ends at ``L + 20``
+       and is dropped, with neither this block nor the next one at ``L + 48``
+       flagged; reset edges from ``L + 32`` after a write at ``L + 18``; a
+       segment taken at ``L + 16`` and a first reset edge at ``L + 17``, where
+       it would be written, then a block that pairs on that segment and must
+       see its old pixels; reset edges from ``L + 58`` after a write at
+       ``L + 21``. Each reset holds ``rst_n`` low for at least four cycles
+       and is followed by a block from the first edge after it. On the model
+       the generator checks the edge at which every write is made, that
+       exactly the listed writes are made between each block's ``L`` and its
+       result, each block's flag, and the first reset edge. In all, 77
+       results, 56 of them flagged
 
-tests/test_model.py holds eleven hand-worked checks of the model (costs,
-ties, code lengths, table timing) and is seen to fail when the tie rule or
-the insert timing of the model is broken.
+tests/test_model.py holds fourteen hand-worked checks of the model (costs,
+ties, code lengths, table timing, the window-change flag) and is seen to fail
+when the tie rule or the insert timing of the model is broken. The three
+checks of the flag have not yet been seen to fail on a broken model.
+
+``signoff run signoff/bme.toml --only lock,design,bench -j 4`` on the working
+tree after commit b929fd9, with the regenerated ``window_race``: lock, design
+and bench pass, all 12 runs give ``BENCH PASS``, latency 60 cycles and block
+interval 48. On a copy of the RTL with ``&& !rst`` taken out of the loader's
+write strobe (``pixel_write`` in ``bme_win_load``), the bench's own
+simulation passes the other 11 runs and fails ``window_race`` with one
+mismatch, at core cycle 6706: the block after the reset at ``L + 17``
+reports a reference 0 pairing SAD of 2679 for 2037. With the cases of commit
+b929fd9 the same copy passed all 12 runs. Coverage and mutants have not been
+run on the regenerated cases.
 
 Mutants and coverage
 --------------------
 
-``signoff run signoff/bme.toml --only mutants`` and ``--only coverage`` at
-commit e19faae: the runs cover 100% of the lines and 99.5% of the branches,
-and 28 of 30 mutants over all modules and 20 of 20 in control logic are
-caught. The draw and every verdict are the same as before that commit, which
-only narrowed the cost stage's length registers. Two mutants survive:
+``signoff run signoff/bme.toml --only lock,design,bench,coverage,mutants``
+at commit b929fd9, which added the window-change flag: lock, design and bench
+pass. The runs cover 100% of the lines (546 of 546) and 99.471% of the
+branches (188 of 189; the one not covered is the ``else`` at line 115 of
+bme_hash_table.sv). 28 of 30 mutants over all modules are caught (93.333%,
+with one more set aside by the tool's rule), and 20 of 20 in control logic
+(100%). The two survivors, 4 and 7 in the tool's report, are the same as at
+commit e19faae:
 
 * ``u_cost.row_best_valid`` stuck at 1. The held row minimum is then
   compared with the phase winner in every cycle, and row 0's is loaded in
@@ -126,36 +165,56 @@ yosys-smtbmc proves them by k-induction. Both proofs assume that two blocks
 in flight are at least 48 slots apart. The ``schedule`` task proves that on
 the design alone with ABC's PDR.
 
-Each run has a partner on an input that is known to be wrong, and each of
-those fails. With the registers stuck at 0 instead of 1, the mutants' copies
-disagree with the design's inside the windows, and bounded model checking
-from the start of zeros finds it. A spacing of 49 slots fails with two
-blocks exactly 48 slots apart.
+The ``flag`` task (``make flag-proof``) proves the timing of the
+window-change flag on the design alone, also with PDR and with the same cuts,
+so the loader's write strobe is a free input in every cycle. Whenever a
+pixel write falls in a gap (``u_ctrl.window_write`` high), ``result_load``
+is low and the other slot counter reads 0. So the flag register is never set
+and cleared at one edge, and a write in a gap belongs to one block.
+
+Each proof but ``flag`` has a partner task on an input that is known to be
+wrong, and each of those fails. With the registers stuck at 0 instead of 1,
+the mutants' copies disagree with the design's inside the windows, and bounded
+model checking from the start of zeros finds it. A spacing of 49 slots fails
+with two blocks exactly 48 slots apart. The ``flag`` task was run once on a
+copy of the RTL whose gap runs from slot 17 to 60 and failed at step 123: slot
+counter 1 is at 59 with a pixel write while counter 0 is idle, so
+``window_write`` and ``result_load`` are high together. It was also run once
+with its assertions replaced by a constant failure, which fails at step 27
+with ``window_write`` high, so the proof does not hold vacuously.
 
 .. list-table::
    :header-rows: 1
 
    * - task
      - checks
-     - result at commit e19faae
+     - result on the working tree after commit b929fd9
    * - ``schedule``
      - blocks in flight 48 slots apart
-     - proved by PDR, 10 s
+     - proved by PDR, 8 s
    * - ``schedule_49``
      - 49 slots apart (wrong)
-     - fails at step 116, 6 s
+     - fails at step 116, 2 s
+   * - ``flag``
+     - no pixel write in a gap meets a result load, and the other counter
+       is idle then
+     - proved by PDR, 7 s
    * - ``row_best_valid``
      - the mutant stuck at 1
-     - proved by 12-step induction, 108 s
+     - proved by 12-step induction, 40 s
    * - ``row_best_valid_0``
      - stuck at 0 (wrong)
-     - fails at step 47, the winners differ at slot 37, 330 s
+     - fails at step 47, the winners differ, 261 s
    * - ``difference_slot``
      - the mutant stuck at 1
-     - proved by 12-step induction, 107 s
+     - proved by 12-step induction, 36 s
    * - ``difference_slot_0``
      - stuck at 0 (wrong)
-     - fails at step 25, the margins differ, 201 s
+     - fails at step 25, the margins differ, 69 s
+
+The seven tasks ran as separate sby calls, four at a time, so the times are
+wall-clock times on a shared machine. At commit e19faae the six older tasks
+gave the same outcomes, failing at the same steps.
 
 The proofs leave these out:
 

@@ -1080,7 +1080,8 @@ def case_window_race(columns):
     stimulus = Stimulus("window_race", 133, columns,
                         "Window writes racing a block's reads: rows written between the pairing and refinement reads, "
                         "then writes at and around slots 17 to 21, at the full block rate, behind a full loader queue, "
-                        "against table operations and across core resets, and the window-change flag they set.")
+                        "against table operations, in the would-be gap of a dropped block and across core resets, "
+                        "and the window-change flag they set.")
     stimulus.fill_window()
     stimulus.ring_write(5, 12)
     last = 1250
@@ -1167,10 +1168,11 @@ def window_change_groups(stimulus, last):
     # fails the checks below instead of moving the writes with it
     first, last_slot = 17, 21
 
-    def send(last, flag, writes, header=None):
+    def send(last, flag, writes, header=None, colocated=(31, 11), pixels=None):
         """A block ending at edge last whose writes from edge last to its result are exactly writes."""
-        pixels = stimulus.compose(stimulus.near((30, 10)), stimulus.near((33, 12)))
-        stimulus.send_block(last - 8 if header is None else header, block_hash, (31, 11), pixels)
+        if pixels is None:
+            pixels = stimulus.compose(stimulus.near((30, 10)), stimulus.near((33, 12)))
+        stimulus.send_block(last - 8 if header is None else header, block_hash, colocated, pixels)
         stimulus.outcomes.append((last, True))
         wanted = set(writes)
         stimulus.expect(lambda: {edge for edge in stimulus.write_edges if last <= edge < last + bme.LATENCY} == wanted,
@@ -1242,6 +1244,20 @@ def window_change_groups(stimulus, last):
     send(last, 0, [])
     last += bme.TABLE_WORDS + 80
 
+    # Write in the would-be gap of a block that the accept rule drops. The block ending at A + 20 starts no
+    # slot counter, so the write at A + 40 (its slot 20, A's slot 40) flags neither A nor the block at A + 48.
+    accepted = last
+    stray = write(accepted + 40)
+    send(accepted, 0, [accepted + 40])
+    refused = accepted + 20
+    stimulus.send_block(refused - 8, block_hash, (31, 11), stimulus.compose((30, 10), (33, 12)))
+    stimulus.outcomes.append((refused, False))
+    stimulus.expect(lambda: stray.written - refused in range(first, last_slot + 1),
+                    "write at a slot from 17 to 21 of the dropped block")
+    last = accepted + 48
+    send(last, 0, [])
+    last += 120
+
     # Core reset between a flagged write and its result, in refinement, then a block in the first cycle after.
     # The result never comes, and the next block must not inherit the flag.
     dropped = last
@@ -1257,6 +1273,40 @@ def window_change_groups(stimulus, last):
     send(last, 0, [], header=header)
     last += 150
 
+    # Core reset whose first edge is the one that would write the queue head. The segment taken at L + 16,
+    # during the last pairing read, is dropped at L + 17. The block after the reset pairs at its colocated
+    # position, since the table is being cleared, and must read the old row there.
+    cut = last
+    stimulus.outcomes.append((cut, True))
+    stimulus.expect(lambda: cut not in stimulus.results, "no result from a block dropped at slot 17")
+    stimulus.send_block(cut - 8, block_hash, (31, 11), stimulus.compose((30, 10), (33, 12)))
+    core_low = cut + 15
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_n[core_low + 4] = 1
+    stimulus.expect(lambda: [stimulus.trace.core_events[edge]["reset"] for edge in (cut + 16, cut + 17)] == [False, True],
+                    "first reset edge at L + 17")
+
+    # Lost segment, in row 3 of the next block's reference 0 rows. The reset drops the write, so the image
+    # gets the old pixels back.
+    colocated = (66, 20)
+    row, segment, start = colocated[1] + 3, colocated[0] // 16, colocated[0] % 16
+    pixels = stimulus.compose(colocated, colocated)
+    old = stimulus.image[0][row][16 * segment:16 * segment + 16]
+    new = [(pixel + 97) % 256 for pixel in old]
+    lost = stimulus.write_segment(0, row, segment, new, not_before=cut + 16)
+    stimulus.image[0][row][16 * segment:16 * segment + 16] = old
+    stimulus.expect(lambda: (lost.taken, lost.written) == (cut + 16, None), "segment taken at L + 16 and never written")
+
+    def row_sad(line):
+        return sum(abs(pixel - wanted) for pixel, wanted in zip(line[start:start + 8], pixels[3]))
+
+    stimulus.expect(lambda: row_sad(old) != row_sad(new), "the lost segment would change the pairing SAD of reference 0")
+    header = core_low + 4 + 2
+    last = header + 8
+    send(last, 0, [], header=header, colocated=colocated, pixels=pixels)
+    stimulus.expect_result(last, lambda fields: (fields["hits0"], fields["hits1"]) == (0, 0), "no hits while the table clears")
+    last += 150
+
     # The same with the reset edges from L + 58, so the result register is never loaded. The first block after
     # has a write of its own and the one after it none.
     late = last
@@ -1266,8 +1316,8 @@ def window_change_groups(stimulus, last):
     stimulus.send_block(late - 8, block_hash, (31, 11), stimulus.compose((30, 10), (33, 12)))
     core_low = late + 56
     stimulus.rst_n[core_low] = 0
-    stimulus.rst_n[core_low + 3] = 1
-    header = core_low + 3 + 2
+    stimulus.rst_n[core_low + 4] = 1
+    header = core_low + 4 + 2
     last = header + 8
     write(last + 20)
     send(last, 1, [last + 20], header=header)

@@ -224,11 +224,11 @@ def test_no_window_change_at_the_nearest_free_edges_outside():
 
 
 def test_core_reset_drops_a_flagged_block():
-    # write at L + 18, rst_n low in cycles L + 25 and L + 26, a second block from the first edge after
+    # write at L + 18, rst_n low in cycles L + 25 to L + 28, a second block from the first edge after
     last = 40
-    after = last + 29 + 8
+    after = last + 31 + 8
     beats = {**block_beats(last, 1), **block_beats(after, 2)}
-    seen, written = run_with_writes(after + 62, beats, {last + 17}, low={last + 25, last + 26})
+    seen, written = run_with_writes(after + 62, beats, {last + 17}, low=set(range(last + 25, last + 29)))
     assert written == [last + 18]
     assert not any(outputs["res_valid"] for outputs in seen[3:after + 60])
     assert seen[after + 60]["res_valid"] == 1

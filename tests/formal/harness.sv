@@ -55,6 +55,36 @@ module schedule_proof (
 
 endmodule
 
+// A pixel write in a block's gap (slots 17 to 21) never meets a result load,
+// and the other slot counter is idle then. So the one window_change register
+// is set for a single block and is never set and cleared at one edge.
+module flag_proof (
+  input logic clk
+);
+
+  logic [11:0] slot;
+  logic        window_write;
+  logic        result_load;
+  logic        other_idle;
+
+  bme u_design (
+    .clk                  (clk),
+    .\u_ctrl.slot         (slot),
+    .\u_ctrl.window_write (window_write),
+    .\u_ctrl.result_load  (result_load)
+  );
+
+  assign other_idle = (slot[5:0] == 6'd0) || (slot[11:6] == 6'd0);
+
+  always @* begin
+    if (window_write) begin
+      assert (!result_load);
+      assert (other_idle);
+    end
+  end
+
+endmodule
+
 // The mutant's phase winner equals the design's from the slot after phase
 // A's first row merge to the result at slot 59. Between merges the held row
 // minimum never beats the winner, so the mutant's extra compares load nothing.
