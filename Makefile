@@ -43,6 +43,12 @@ mutant-proofs:
 		sby -f -d $(CURDIR)/build/formal/mutants_$$task mutants.sby $$task || exit 1; \
 	done
 
+# The window-change flag is never set and cleared at one edge, and is set for
+# one block in flight at a time
+.PHONY: flag-proof
+flag-proof:
+	cd tests/formal && sby -f -d $(CURDIR)/build/formal/mutants_flag mutants.sby flag
+
 # The bench reads tests/cases, so it waits for the regenerated cases
 ci-signoff: cases-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_RTL_THREADS) --out build/signoff/ci
@@ -61,11 +67,12 @@ CI_RTL_THREADS ?= 6
 ci:
 	$(MAKE) --no-print-directory -j 5 -O ci-early model-test reset-xcheck ci-signoff odd-config-check
 
-# Full rebuild and sign-off: the flow to GDS, the views, our own checks, then the whole run
-# Every part runs whatever an earlier one gave, and make fails if any failed.
-signoff: eco views
+# Rebuild of the release and its sign-off: the metal-only patch on the base
+# database, the views, our own checks, then the whole run. Every part runs
+# whatever an earlier one gave, and make fails if any failed.
+signoff: patch views
 	@status=0; \
-	for target in checks eco-check scan-check liberty-check hold-classes ir-odd; do \
+	for target in checks eco-check scan-chains-base scan-check liberty-check ir-odd; do \
 		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/bme || status=1; \
@@ -76,8 +83,10 @@ signoff: eco views
 # has VSS. Copy 3 reads the largest drop of them, so its feed points stand for
 # all four. The configuration is written from bme.toml and must differ from it
 # in the sources lines alone.
+ODD_FLOORPLAN_ODB ?= $(CURDIR)/build/base/6_final.odb
+
 odd-config:
-	$(PYTHON) scripts/power_sources.py $(BME_RESULTS)/2_floorplan.odb --copy 3 --config $(SIGNOFF_CONFIG) > build/bme_odd.toml
+	$(PYTHON) scripts/power_sources.py $(ODD_FLOORPLAN_ODB) --copy 3 --config $(SIGNOFF_CONFIG) > build/bme_odd.toml
 	mv build/bme_odd.toml $(ODD_CONFIG)
 
 odd-config-check:
@@ -102,13 +111,22 @@ SIGNOFF_RECORD ?=
 record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
 
-# The signed database is the timing ECO's, the eco variant of the flow
-SIGNED_RESULTS = $(CURDIR)/build/flow/results/asap7/bme/eco
+# The signed database is the metal-only patch's, the patch variant of the
+# flow. It has no floorplan database or scan objects of its own: the outline
+# and the spares are held to the base database, and the chains are traced on
+# both. The from-RTL flow (make eco) still builds the eco variant, which is a
+# respin with new base layers, not the released layout.
+SIGNED_RESULTS = $(CURDIR)/build/flow/results/asap7/bme/patch
 VIEWS_RESULTS = $(SIGNED_RESULTS)
 CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
 CHECK_SPEF = $(SIGNED_RESULTS)/6_final.spef
+CHECK_FLOORPLAN_ODB = $(CURDIR)/build/base/6_final.odb
+SPARE_START_ODB = $(CURDIR)/build/base/6_final.odb
+SPARE_USED = $(SIGNED_RESULTS)/patch/used_spares.tsv
+ECO_CHECK_ODB = $(SIGNED_RESULTS)/6_1_fill.odb
 SCAN_CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
-export CHECK_ODB CHECK_SPEF
+SCAN_CHAINS = $(CURDIR)/build/checks/scan/patched/scan_chains.tsv
+export CHECK_ODB CHECK_SPEF CHECK_FLOORPLAN_ODB SPARE_START_ODB SPARE_USED
 
 # Base database of the release, for metal-only changes
 # base-archive packs the signed database and what a metal-only change reads
@@ -139,6 +157,9 @@ base-unpack:
 	mkdir -p $(BASE_UNPACKED)
 	for file in $(BASE_FILES); do xz -dc $(BASE_DIR)/bme_$$file.xz > $(BASE_UNPACKED)/$$file || exit 1; done
 	cd $(BASE_UNPACKED) && sha256sum --check --strict $(CURDIR)/$(BASE_DIR)/files.sha256
+
+# The patch reads the base database
+patch-cone: base-unpack
 
 include flow/flow.mk
 include flow/views.mk

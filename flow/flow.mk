@@ -96,6 +96,80 @@ eco: final
 	klayout -zz -rd gds=$(BME_ECO_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		-rd out=$(BME_WORK)/route_eco.png -r $(BME_FLOW_DIR)/scripts/final_image.py
 
+# Metal-only patch on the base database, in a variant of its own
+# The new RTL is synthesised as the from-RTL flow does it, and patch_cone.py
+# takes from that netlist the logic that the base lacks, mapped on the spare
+# masters. patch_assign.py gives each cell a free spare, and patch_apply.tcl
+# reconnects them on a copy of the base database and reroutes the nets it
+# touched. The stock report and GDS steps then run on its 6_1_fill.odb.
+BME_BASE = $(BME_ROOT)/build/base
+BME_PATCH_RESULTS = $(BME_WORK)/results/asap7/bme/patch
+BME_PATCH_DIR = $(BME_PATCH_RESULTS)/patch
+BME_SLOW_LIBS = $(BME_ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'
+
+.PHONY: patch-cone patch patch-image patch-bad patch-repeat
+patch-cone: synth
+	test -f $(BME_BASE)/6_final.odb || { echo "patch-cone: no base database, run make base-unpack"; exit 1; }
+	rm -rf $(BME_PATCH_DIR)
+	mkdir -p $(BME_PATCH_DIR)
+	python3 $(BME_FLOW_DIR)/scripts/patch_cone.py $(BME_RESULTS)/1_2_yosys.v $(BME_BASE)/6_final.v \
+		--liberty $$($(BME_SLOW_LIBS)) --cells $(BME_FLOW_DIR)/scripts/patch_cells.v --out $(BME_PATCH_DIR)
+	cd $(BME_ROOT) && PATCH_DIR=$(BME_PATCH_DIR) PATCH_BASE_ODB=$(BME_BASE)/6_final.odb \
+		$(BME_OPENROAD) $(BME_FLOW_DIR)/scripts/patch_sites.tcl
+
+patch: patch-cone
+	python3 $(BME_FLOW_DIR)/scripts/patch_assign.py $(BME_PATCH_DIR)
+	cp $(BME_BASE)/6_final.odb $(BME_PATCH_RESULTS)/5_0_base.odb
+	cp $(BME_BASE)/6_final.sdc $(BME_PATCH_RESULTS)/5_0_base.sdc
+	cp $(BME_BASE)/6_final.sdc $(BME_PATCH_RESULTS)/6_1_fill.sdc
+	cp $(BME_BASE)/6_final.sdc $(BME_PATCH_RESULTS)/6_final.sdc
+	rm -f $(BME_PATCH_RESULTS)/6_1_fill.odb
+	BME_PATCH_DIR=$(BME_PATCH_DIR) $(BME_ORFS) FLOW_VARIANT=patch run \
+		RUN_SCRIPT=$(BME_FLOW_DIR)/scripts/patch_apply.tcl RUN_LOG_NAME_STEM=5_5_patch
+	$(BME_ORFS) FLOW_VARIANT=patch do-6_report
+	$(BME_ORFS) FLOW_VARIANT=patch do-gds
+	klayout -zz -rd gds=$(BME_PATCH_RESULTS)/6_final.gds -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		-rd out=$(BME_WORK)/route_patch.png -r $(BME_FLOW_DIR)/scripts/final_image.py
+	$(MAKE) --no-print-directory -f $(BME_FLOW_DIR)/flow.mk patch-image BME_WORK=$(BME_WORK)
+
+# The patch a second time from the base database, with its own synthesis, in
+# a work folder of its own at the same thread count. The patch tables are
+# compared byte for byte, then stage_compare.py compares the synthesis and
+# the patch variant's databases in flow order and names the first that
+# differs.
+PATCH_REPEAT_WORK ?= $(BME_ROOT)/build/patch_repeat
+
+patch-repeat:
+	test -f $(BME_PATCH_RESULTS)/6_final.odb
+	rm -rf $(PATCH_REPEAT_WORK)
+	$(MAKE) --no-print-directory -C $(BME_ROOT) patch BME_WORK=$(PATCH_REPEAT_WORK) NUM_CORES=$(NUM_CORES)
+	status=0; \
+	for file in cone.v mapped.v boundary.tsv outputs.tsv sites.tsv used_spares.tsv connections.tsv ties_released.tsv nets_rerouted.tsv; do \
+		cmp $(BME_PATCH_DIR)/$$file $(PATCH_REPEAT_WORK)/results/asap7/bme/patch/patch/$$file && echo "patch-repeat: $$file same" \
+			|| { echo "patch-repeat: $$file differs"; status=1; }; \
+	done; \
+	python3 $(BME_ROOT)/scripts/stage_compare.py $(BME_RESULTS) $(PATCH_REPEAT_WORK)/results/asap7/bme/base \
+		--work $(PATCH_REPEAT_WORK)/compare/synth || status=1; \
+	python3 $(BME_ROOT)/scripts/stage_compare.py $(BME_PATCH_RESULTS) $(PATCH_REPEAT_WORK)/results/asap7/bme/patch \
+		--work $(PATCH_REPEAT_WORK)/compare/patch || status=1; \
+	exit $$status
+
+# The assignment once on a bad input: every OAI21 spare within reach taken
+patch-bad:
+	rm -rf $(BME_WORK)/bad/patch
+	mkdir -p $(BME_WORK)/bad/patch
+	cp $(BME_PATCH_DIR)/mapped.json $(BME_PATCH_DIR)/boundary.tsv $(BME_PATCH_DIR)/outputs.tsv $(BME_PATCH_DIR)/sites.tsv \
+		$(BME_WORK)/bad/patch/
+	! python3 $(BME_FLOW_DIR)/scripts/patch_assign.py $(BME_WORK)/bad/patch \
+		--taken $(BME_ROOT)/tests/cases/patch_oai21_taken.txt > $(BME_WORK)/bad/patch/assign.log 2>&1
+	grep "no free OAI21x1_ASAP7_75t_L spare within 60 um" $(BME_WORK)/bad/patch/assign.log
+
+# The used spares and the rerouted wires on the patched database
+patch-image:
+	cd $(BME_ROOT) && PATCH_ODB=$(BME_PATCH_RESULTS)/6_final.odb BME_PATCH_DIR=$(BME_PATCH_DIR) \
+		PATCH_BOXES=$(BME_PATCH_DIR)/patch_boxes.tsv $(BME_OPENROAD) $(BME_FLOW_DIR)/scripts/patch_image.tcl
+	$${PYTHON_EXE:-python3} $(BME_FLOW_DIR)/scripts/place_image.py $(BME_PATCH_DIR)/patch_boxes.tsv $(BME_WORK)/patch.png
+
 # Opens on a routed database, by default the timing ECO's
 ECO_CHECK_ODB ?= $(BME_ECO_RESULTS)/5_route.odb
 
@@ -204,9 +278,10 @@ check-floorplan-bad:
 
 # Shift through every chain on the final netlist
 SCAN_CHECK_ODB ?= $(BME_RESULTS)/6_final.odb
+SCAN_CHAINS ?= $(BME_OBJECTS)/scan_chains.tsv
 
 scan-check:
-	python3 $(BME_ROOT)/scripts/scan_shift_check.py $(SCAN_CHECK_ODB) $(BME_OBJECTS)/scan_chains.tsv --work $(BME_WORK)/scan_check
+	python3 $(BME_ROOT)/scripts/scan_shift_check.py $(SCAN_CHECK_ODB) $(SCAN_CHAINS) --work $(BME_WORK)/scan_check
 
 # The swap, the trace and the shift check each fail on a bad input
 scan-check-bad:

@@ -4,7 +4,8 @@
 Usage: place_image.py BOXES_TSV PNG [WIDTH_PIXELS]
 SRAMs are orange, flops blue, buffers and inverters green, other logic grey,
 taps black, pins red, and spare cells magenta inside a magenta frame for
-each cluster.
+each cluster. A patch's picture adds the used spares in red, each inside a
+red frame, and its rerouted wires in black.
 """
 
 import sys
@@ -26,6 +27,9 @@ styles = {
     "pin": (0xd00000, 0xd00000, 0),
     "cluster": (0xffffff, 0xd000d0, 1),
     "spare": (0xd000d0, 0xd000d0, 0),
+    "wire": (0x000000, 0x000000, 0),
+    "used": (0xff0000, 0xff0000, 0),
+    "mark": (0xffffff, 0xff0000, 1),
 }
 
 layout = db.Layout()
@@ -49,7 +53,7 @@ for kind, (fill, frame, dither) in styles.items():
     node.fill_color = fill
     node.frame_color = frame
     node.dither_pattern = dither
-    if kind == "cluster":
+    if kind in ("cluster", "mark"):
         node.width = 2
     view.insert_layer(view.end_layers(), node)
 

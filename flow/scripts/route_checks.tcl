@@ -132,7 +132,7 @@ proc bme_destroy_wires {net} {
 # the detailed route and before the open check, which spoils the block in
 # memory, and takes its name only when no marker and no open is left.
 proc bme_reroute_end {block names marker_report tag out} {
-  set rerouted [dict create]
+  set nets {}
   foreach name [lsort $names] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -140,12 +140,28 @@ proc bme_reroute_end {block names marker_report tag out} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![dict exists $rerouted [$net getName]] && [bme_destroy_wires $net]} {
-        dict set rerouted [$net getName] 1
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
       }
     }
   }
-  puts "$tag: reroute, [llength $names] cells touched by swaps, wires taken off [dict size $rerouted] signal nets"
+  puts "$tag: reroute, [llength $names] cells touched by swaps"
+  return [bme_reroute_nets_end $block $nets $marker_report $tag $out]
+}
+
+# The same for named nets, such as those of a metal-only patch
+proc bme_reroute_nets_end {block names marker_report tag out} {
+  set rerouted [dict create]
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$tag: no net $name"
+    }
+    if {[bme_destroy_wires $net]} {
+      dict set rerouted $name 1
+    }
+  }
+  puts "$tag: wires taken off [dict size $rerouted] signal nets"
   global_route -end_incremental
 
   set drt_args {}

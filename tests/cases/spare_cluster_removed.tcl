@@ -3,8 +3,15 @@
 read_db $::env(FINAL_ODB)
 set block [ord::get_db_block]
 set removed 0
+# The spares and their tie nets are dont_touch, which odb enforces.
+foreach net [$block getNets] {
+  if {[string match spare_c21_* [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match spare_c21_* [$inst getName]]} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     incr removed
   }
