@@ -602,38 +602,61 @@ never from a rebuild. ``make base-unpack`` unpacks the release's routed
 database, its SDC, netlist and the flow's parasitics from base/ into
 build/base and checks each file against its checksum (base/MANIFEST gives the
 run and commit that made them: for release 1.2, run release_12b of commit
-b85a82a). The change then runs as a flow variant of its
-own on that 6_final.odb:
+b85a82a). Release 1.3 is such a change, and ``make patch`` makes it:
 
-1. ``global_route -start_incremental``.
-2. Disconnect the faulty logic and connect the chosen spares, taking their
-   inputs off the tie nets. A used spare flop gets its clock from the nearest
-   leaf of the tree.
-3. ``odb::dbWire_destroy`` on each net whose pins changed, then
-   ``global_route -end_incremental`` and ``detailed_route``.
-4. Write 6_1_fill.odb with its SDC in the variant's results and run the stock
-   report and GDS steps (``make do-6_report do-gds`` with that
-   ``FLOW_VARIANT``). Write the database before any open check that runs
-   ``odb::orderWires`` (flow/scripts/route_checks.tcl does): that command
-   rewrites every wire in place and drops the router's patches, which failed
-   sign-off's routing, drc and lvs checks in run release_12.
+1. ``make synth`` synthesises the new RTL with the flow's own settings. That
+   netlist is the one that sign-off's equiv check compares with.
+2. flow/scripts/patch_cone.py reads it and the base netlist, and takes every
+   register that the base lacks or whose next state changed, and every output
+   port whose function changed. It walks back from them through the new
+   netlist and stops at nets that the base already carries, found by
+   simulating both netlists on the same random words. It maps that cone on
+   the spare masters with Yosys (patch_cone/mapped.v).
+3. flow/scripts/patch_sites.tcl lists the free spares, the reused nets, the
+   clock tree's leaves and the changed ports of the base database, and
+   flow/scripts/patch_assign.py gives each cell of the cone a free spare near
+   what it connects to, each new register the nearest leaf of its own clock
+   (the clock port's tree, or the tree under the clock gate that the new
+   netlist names), and each changed port a spare BUFx2 as its driver. It
+   writes used_spares.tsv, connections.tsv and ties_released.tsv, and fails
+   when a cell has no free spare of its master within 60 um.
+4. flow/scripts/patch_apply.tcl reconnects the spares on a copy of the base
+   database after ``global_route -start_incremental``, takes the wires off
+   every net whose pins changed, and runs ``global_route -end_incremental``
+   and ``detailed_route``. It writes 6_1_fill.odb of the patch variant before
+   the open check, because ``odb::orderWires`` rewrites every wire in place and
+   drops the router's patches (this failed sign-off's routing, drc and lvs
+   checks in run release_12), and keeps it only when no router marker and no
+   open net is left.
+5. The stock report and GDS steps run on that database (``do-6_report
+   do-gds`` with ``FLOW_VARIANT=patch``).
 
 Signals stay on M1 to M7 with their vias. M8 and M9 carry the chip's power,
-and nothing on them or on V7 and V8 may change. No cell may be added, removed
-or moved. A sign-off run of the changed block judges it against the base
-with these settings in its configuration:
+and nothing on them or on V7 and V8 may change. No cell may be added,
+removed, moved or resized. A used spare loses its don't-touch, since it is a
+function cell from then on, and a used spare flop keeps SE and SI on its
+cluster's ties, so the new register stays out of scan and the chains keep
+their lengths. ``make signoff`` judges the change against the base with
+these settings in its configuration:
 
 .. code-block:: toml
 
    [frozen]
    start = "build/base/6_final.odb"
-   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
    layers = ["V7", "M8", "V8", "M9"]
-   reason = "metal-only change on the released base layers"
+   except = ["spare_c26_sdfh_2", "spare_c38_sdfh_1"]
 
-A used spare flop joins the tree's sinks, so a change that clocks one lists it
-under ``except`` with the reason. ``equiv`` then compares the changed netlist
-with the resynthesised RTL.
+The two names under ``except`` are the spare flops that release 1.3 uses.
+Each joins the clock tree's sinks, which ``clock_tree`` would otherwise
+refuse. ``equiv`` compares the patched netlist with the resynthesised RTL.
+
+After a change the spare check takes the patch's used_spares.tsv. It holds
+every unused spare as before, judges the 25 um reach of the grid as placed,
+and reports the clusters that are no longer complete and the reach of the
+complete ones left, which is what the next change can count on. A rebuild of
+release 1.3 from its RTL (``make eco``) is a respin with new base layers: its
+placement, tree and routing differ from the released layout's.
 
 Estimates
 ---------
