@@ -72,7 +72,7 @@ ci:
 # whatever an earlier one gave, and make fails if any failed.
 signoff: patch views
 	@status=0; \
-	for target in checks eco-check scan-chains-base scan-check liberty-check ir-odd; do \
+	for target in checks eco-check scan-chains-base scan-check liberty-check ir-odd patch-timing; do \
 		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/bme || status=1; \
@@ -121,12 +121,13 @@ VIEWS_RESULTS = $(SIGNED_RESULTS)
 CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
 CHECK_SPEF = $(SIGNED_RESULTS)/6_final.spef
 CHECK_FLOORPLAN_ODB = $(CURDIR)/build/base/6_final.odb
+OUTLINE_ARGS = --released
 SPARE_START_ODB = $(CURDIR)/build/base/6_final.odb
 SPARE_USED = $(SIGNED_RESULTS)/patch/used_spares.tsv
 ECO_CHECK_ODB = $(SIGNED_RESULTS)/6_1_fill.odb
 SCAN_CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
 SCAN_CHAINS = $(CURDIR)/build/checks/scan/patched/scan_chains.tsv
-export CHECK_ODB CHECK_SPEF CHECK_FLOORPLAN_ODB SPARE_START_ODB SPARE_USED
+export CHECK_ODB CHECK_SPEF CHECK_FLOORPLAN_ODB OUTLINE_ARGS SPARE_START_ODB SPARE_USED
 
 # Base database of the release, for metal-only changes
 # base-archive packs the signed database and what a metal-only change reads

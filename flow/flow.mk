@@ -107,7 +107,7 @@ BME_PATCH_RESULTS = $(BME_WORK)/results/asap7/bme/patch
 BME_PATCH_DIR = $(BME_PATCH_RESULTS)/patch
 BME_SLOW_LIBS = $(BME_ORFS) -s print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'
 
-.PHONY: patch-cone patch patch-image patch-bad patch-repeat
+.PHONY: patch-cone patch patch-image patch-bad patch-repeat patch-timing
 patch-cone: synth
 	test -f $(BME_BASE)/6_final.odb || { echo "patch-cone: no base database, run make base-unpack"; exit 1; }
 	rm -rf $(BME_PATCH_DIR)
@@ -163,6 +163,17 @@ patch-bad:
 	! python3 $(BME_FLOW_DIR)/scripts/patch_assign.py $(BME_WORK)/bad/patch \
 		--taken $(BME_ROOT)/tests/cases/patch_oai21_taken.txt > $(BME_WORK)/bad/patch/assign.log 2>&1
 	grep "no free OAI21x1_ASAP7_75t_L spare within 60 um" $(BME_WORK)/bad/patch/assign.log
+
+# Setup and hold of the patch's paths, at SS and FF in sessions of their own
+patch-timing:
+	for corner in SS FF; do \
+		list=$$([ $$corner = SS ] && echo WC_NLDM_LIB_FILES || echo BC_NLDM_LIB_FILES); \
+		cd $(BME_ROOT) && PATCH_ODB=$(BME_PATCH_RESULTS)/6_final.odb PATCH_SPEF=$(BME_PATCH_RESULTS)/6_final.spef \
+			PATCH_DIR=$(BME_PATCH_DIR) PATCH_CORNER=$$corner \
+			PATCH_LIBS="$$($(BME_ORFS) -s print-$$list | sed -n "s/^$$list: //p") $$($(BME_ORFS) -s print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')" \
+			$(BME_OPENROAD) $(BME_FLOW_DIR)/scripts/patch_timing.tcl > $(BME_PATCH_DIR)/timing_$$corner.rpt || exit 1; \
+		grep "^patch_timing:" $(BME_PATCH_DIR)/timing_$$corner.rpt || exit 1; \
+	done
 
 # The used spares and the rerouted wires on the patched database
 patch-image:

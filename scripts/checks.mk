@@ -41,7 +41,7 @@ slvt-share:
 	python3 $(CHECKS_ROOT)/scripts/slvt_share.py $(CHECK_ODB)
 
 outline-check:
-	python3 $(CHECKS_ROOT)/scripts/outline_check.py $(CHECK_FLOORPLAN_ODB) $(CHECK_ODB)
+	python3 $(CHECKS_ROOT)/scripts/outline_check.py $(CHECK_FLOORPLAN_ODB) $(CHECK_ODB) $(OUTLINE_ARGS)
 
 ring-pins:
 	python3 $(CHECKS_ROOT)/scripts/ring_pins.py $(CHECK_ODB)

@@ -20,6 +20,9 @@ PHYSICAL = ("CORE_SPACER", "CORE_WELLTAP")
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("floorplan", help="floorplan database (2_floorplan.odb)")
 parser.add_argument("later", nargs="?", help="placed or final database, for its utilization")
+parser.add_argument("--released", action="store_true",
+                    help="the first database is a released layout, not a floorplan: its starting utilization "
+                         "was judged in its own release and is only printed")
 args = parser.parse_args()
 failures = []
 
@@ -75,8 +78,12 @@ check(abs(die.dy() - die.dx() / 2) <= site.getHeight(),
 
 # Starting utilization
 percent, cells, macros = utilization(block)
-check(abs(percent - START_PCT) <= START_TOLERANCE_PCT,
-      f"starting utilization {percent:.2f}% ({cells:.0f} um2 cells, {macros:.0f} um2 macros; {START_PCT:.0f}% within {START_TOLERANCE_PCT:.0f} point)")
+if args.released:
+    print(f"outline_check: utilization of the released layout {percent:.2f}% ({cells:.0f} um2 cells, "
+          f"{macros:.0f} um2 macros), judged at its own floorplan, not here")
+else:
+    check(abs(percent - START_PCT) <= START_TOLERANCE_PCT,
+          f"starting utilization {percent:.2f}% ({cells:.0f} um2 cells, {macros:.0f} um2 macros; {START_PCT:.0f}% within {START_TOLERANCE_PCT:.0f} point)")
 
 # Later database
 if args.later:
