@@ -747,7 +747,9 @@ function cell lies within 25 um (Manhattan, from the cell's centre to the
 cluster's centre) of a complete cluster. The mix covers the functions that
 the synthesized netlist uses most, counted in run release_11c, and what a
 fix for an unknown fault needs: a way to invert, to combine, to compare, to
-buffer, to delay and to store.
+buffer, to delay and to store. The reach belongs to the clusters as placed:
+a metal-only change that uses some spares leaves fewer complete clusters,
+and the spare check then reports the reach of those that are left.
 
 .. list-table::
    :header-rows: 1

@@ -99,6 +99,7 @@ set touched [dict create]
 set length_before 0.0
 
 # Released pins of cells that are not spares, such as the tie on a port
+set released 0
 foreach row [bme_rows $patch_dir/ties_released.tsv] {
   lassign $row name pin net_name
   if {[dict exists $used $name]} {
@@ -113,7 +114,13 @@ foreach row [bme_rows $patch_dir/ties_released.tsv] {
   }
   dict set touched [[$iterm getNet] getName] 1
   bme_disconnect $iterm
-  puts "patch_apply: $name/$pin let go of $net_name"
+
+  # The released tie keeps an output net of its own, with no load, so that it
+  # stays in the netlist: a cell on no net at all counts as removed.
+  incr released
+  set stub [odb::dbNet_create $block patch_released_tie_$released]
+  $iterm connect $stub
+  puts "patch_apply: $name/$pin let go of $net_name and drives [$stub getName], which has no load"
 }
 
 # New connections
