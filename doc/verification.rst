@@ -105,8 +105,10 @@ write strobe (``pixel_write`` in ``bme_win_load``), the bench's own
 simulation passes the other 11 runs and fails ``window_race`` with one
 mismatch, at core cycle 6706: the block after the reset at ``L + 17``
 reports a reference 0 pairing SAD of 2679 for 2037. With the cases of commit
-b929fd9 the same copy passed all 12 runs. Coverage and mutants have not been
-run on the regenerated cases.
+b929fd9 the same copy passed all 12 runs. On the regenerated cases,
+coverage and mutants ran in the release run release_13 (commit 9cacfed),
+with the same figures as below: 546 of 546 lines, 188 of 189 branches, 28 of
+30 mutants and 20 of 20 in control logic, with the same two survivors.
 
 Mutants and coverage
 --------------------

@@ -350,3 +350,30 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - \-
      - \-
+   * - patch_trial (runs/release_13.rst)
+     - working tree between 127b38b and 7a0b766, by hand in a work folder of its own
+     - metal-only patch of base/ and whole sign-off run: SIGNOFF PASS, but ``cells_removed`` 1 (the released tie on no net) and our outline check failing on the base's routed utilization
+     - +38.3 (sign-off, func SS)
+     - 0
+     - +3.11 (sign-off, func and shift FF)
+     - 0
+     - 0 (router, sign-off routing and DRC)
+     - ``cell_area_um2`` 8,042.6; 21 spares used in 6 clusters
+   * - release_13 (runs/release_13.rst), release 1.3
+     - 9cacfed, ``make record``, clean clone, eight threads
+     - metal-only patch of base/, GDS and whole sign-off run: SIGNOFF PASS with ``frozen`` (cells added, removed, resized, moved 0; 50 nets rerouted)
+     - +38.3 (sign-off, func SS)
+     - 0
+     - +3.11 (sign-off, func and shift FF, scan_in[8] to its first flop)
+     - 0
+     - 0 (router, sign-off routing and DRC)
+     - ``cell_area_um2`` 8,042.6; 21 spares used in 6 clusters, 599.9 um of wire added; 61.87 mW
+   * - patch_repeat_13 (runs/release_13.rst)
+     - 9cacfed, ``make -f flow/flow.mk patch-repeat`` in release_13's clone, eight threads
+     - the patch again from base/: tables, synthesis, 6_1_fill.odb, 6_final.odb and 6_final.v the same bytes as release_13's; SPEF only in its date line; GDS only in its header dates (hand-run)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-
