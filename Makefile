@@ -67,12 +67,12 @@ CI_RTL_THREADS ?= 6
 ci:
 	$(MAKE) --no-print-directory -j 5 -O ci-early model-test reset-xcheck ci-signoff odd-config-check
 
-# Rebuild of the release and its sign-off: the metal-only patch on the base
-# database, the views, our own checks, then the whole run. Every part runs
-# whatever an earlier one gave, and make fails if any failed.
-signoff: patch views
+# Full rebuild and sign-off: the flow to GDS with its timing ECO, the views,
+# our own checks, then the whole run. Every part runs whatever an earlier one
+# gave, and make fails if any failed.
+signoff: eco views
 	@status=0; \
-	for target in checks eco-check scan-chains-base scan-check liberty-check ir-odd patch-timing; do \
+	for target in checks eco-check scan-check liberty-check hold-classes ir-odd; do \
 		$(MAKE) --no-print-directory $$target || { echo "make signoff: $$target failed"; status=1; }; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_RECORD) --out build/signoff/bme || status=1; \
@@ -83,7 +83,7 @@ signoff: patch views
 # has VSS. Copy 3 reads the largest drop of them, so its feed points stand for
 # all four. The configuration is written from bme.toml and must differ from it
 # in the sources lines alone.
-ODD_FLOORPLAN_ODB ?= $(CURDIR)/build/base/6_final.odb
+ODD_FLOORPLAN_ODB ?= $(BME_RESULTS)/2_floorplan.odb
 
 odd-config:
 	$(PYTHON) scripts/power_sources.py $(ODD_FLOORPLAN_ODB) --copy 3 --config $(SIGNOFF_CONFIG) > build/bme_odd.toml
@@ -111,25 +111,17 @@ SIGNOFF_RECORD ?=
 record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_RECORD=--record
 
-# The signed database is the metal-only patch's, the patch variant of the
-# flow. It has no floorplan database or scan objects of its own: the outline
-# and the spares are held to the base database, and the chains are traced on
-# both. The from-RTL flow (make eco) still builds the eco variant, which is a
-# respin with new base layers, not the released layout.
-SIGNED_RESULTS = $(CURDIR)/build/flow/results/asap7/bme/patch
+# The signed database is the timing ECO's, the eco variant of the flow
+SIGNED_RESULTS = $(CURDIR)/build/flow/results/asap7/bme/eco
 VIEWS_RESULTS = $(SIGNED_RESULTS)
 CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
 CHECK_SPEF = $(SIGNED_RESULTS)/6_final.spef
-CHECK_FLOORPLAN_ODB = $(CURDIR)/build/base/6_final.odb
-OUTLINE_ARGS = --released
-SPARE_START_ODB = $(CURDIR)/build/base/6_final.odb
-SPARE_USED = $(SIGNED_RESULTS)/patch/used_spares.tsv
-ECO_CHECK_ODB = $(SIGNED_RESULTS)/6_1_fill.odb
 SCAN_CHECK_ODB = $(SIGNED_RESULTS)/6_final.odb
-SCAN_CHAINS = $(CURDIR)/build/checks/scan/patched/scan_chains.tsv
-export CHECK_ODB CHECK_SPEF CHECK_FLOORPLAN_ODB OUTLINE_ARGS SPARE_START_ODB SPARE_USED
+export CHECK_ODB CHECK_SPEF
 
-# Base database of the release, for metal-only changes
+# Base database of release 1.2, for the metal-only patch of release 1.3
+# (make patch and its checks in flow/flow.mk and scripts/checks.mk). Neither
+# make signoff nor CI reads it.
 # base-archive packs the signed database and what a metal-only change reads
 # beside it into base/, with their checksums, from a finished make record.
 # base-unpack unpacks them into build/base and checks every sum. xz runs on

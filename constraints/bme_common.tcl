@@ -39,8 +39,8 @@ set_load 5 [all_outputs]
 # Lambda crossing
 # The request, the acknowledge and the eight shadow bits are the only paths
 # between the two clocks. The request and acknowledge each enter a two-flop
-# synchronizer and the shadow is held until the core has seen the request, so
-# each path is bounded to one core period, clock trees left out and hold cut.
+# synchronizer and the shadow is held while the core can copy it, so each
+# path is bounded to one core period, clock trees left out and hold cut.
 set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -48,8 +48,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Reset pins
 # Both resets are asynchronous at the pin and enter two-flop synchronizers
-# (rst_n also gates the acknowledge ahead of the ring's synchronizer), so they
-# get a bound instead of a port budget, with hold cut.
+# (rst_n one in each domain), so they get a bound instead of a port budget,
+# with hold cut.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 

@@ -13,7 +13,8 @@ set link_at_pin 1
 source constraints/bme_common.tcl
 
 # Scan enable
-# scan_en reaches every scan flop. Sign-off holds it at 0 in func and ring and
-# times it at 10 ns in shift, so the flow drops only its setup check here and
-# keeps the hold check that the shift paths need for repair.
+# scan_en reaches every scan flop and clock gate. Sign-off holds it at 0 in
+# func and ring and times it in shift, as a port with a 4 ns budget at the
+# 10 ns shift clock, so the flow drops only its setup check at the 889 ps
+# clock here and keeps the hold check that the shift paths need for repair.
 set_false_path -setup -from [get_ports scan_en]

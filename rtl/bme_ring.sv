@@ -3,6 +3,16 @@
 // packet with hop 0 writes lambda into a shadow register and raises a request
 // that the core synchronizes, takes and acknowledges. A write that arrives
 // while a transfer is open waits in a pending register for the next one.
+//
+// Each side keeps its part of the handshake through a reset of the other
+// side alone. The core's acknowledge and request synchronizer have no reset,
+// and the acknowledge holds its value while the core is in reset, so the node
+// keeps the transfer open and the shadow still; the core takes the shadow
+// again at its first edge after a reset that found its request or its
+// acknowledge high. A ring reset alone drops the packet and the pending write
+// and lets the open transfer run to its end. The node's handshake is cleared,
+// and the shadow set to the reset lambda, only by a ring reset while the core
+// is also in reset.
 
 module bme_ring
   import bme_pkg::*;
@@ -29,6 +39,15 @@ module bme_ring
     .rst       (ring_rst)
   );
 
+  // The core reset as the node sees it, through two flops of its own
+  logic core_held;
+
+  bme_reset_sync u_core_held_sync (
+    .clk       (ring_clk),
+    .rst_n_pin (rst_n),
+    .rst       (core_held)
+  );
+
   // Packet stage
   logic [3:0] hop;
   logic [7:0] ring_lambda;
@@ -50,39 +69,66 @@ module bme_ring
 
   // Request side
   logic       request;
+  logic       done;
   logic       pending_valid;
   logic [7:0] pending;
   logic [7:0] shadow;
   logic       ack;
-  logic       ack_gated;
   logic       ack_sync;
+  logic       node_init;
   logic       transfer_open;
+  logic       start_write;
+  logic       start_pending;
+  logic       request_taken;
 
-  assign transfer_open = request || ack_sync;
+  // A ring reset clears the handshake only while the core is in reset too
+  assign node_init = ring_rst && core_held;
+
+  // The transfer is open from the rising request until the node has seen the
+  // acknowledge fall after it. An acknowledge with no transfer behind it
+  // (only the power-up value of the core's flop) keeps the transfer closed
+  // while the core is in reset, so that writes in ring mode start at once.
+  assign transfer_open = request || done || (ack_sync && !core_held);
+
+  assign start_write = ring_write && !transfer_open;
+  assign start_pending = !ring_rst && !ring_write && !transfer_open && pending_valid;
+
+  // The request falls on the acknowledge of a core that is out of reset
+  assign request_taken = request && ack_sync && !core_held;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (node_init) begin
       request <= 1'b0;
-      pending_valid <= 1'b0;
-    end else if (ring_write && !transfer_open) begin
+      done <= 1'b0;
+    end else if (start_write || start_pending) begin
       request <= 1'b1;
-      pending_valid <= 1'b0;
-    end else if (ring_write) begin
-      request <= request && !ack_sync;
-      pending_valid <= 1'b1;
-    end else if (!transfer_open && pending_valid) begin
-      request <= 1'b1;
-      pending_valid <= 1'b0;
-    end else if (ack_sync) begin
+      done <= 1'b0;
+    end else if (request_taken) begin
       request <= 1'b0;
+      done <= 1'b1;
+    end else if (done && !ack_sync) begin
+      done <= 1'b0;
     end
   end
 
-  // Shadow and pending hold data only and have no reset
   always_ff @(posedge ring_clk) begin
-    if (ring_write && !transfer_open) begin
+    if (ring_rst) begin
+      pending_valid <= 1'b0;
+    end else if (ring_write) begin
+      pending_valid <= transfer_open;
+    end else if (!transfer_open) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  // The shadow changes only while the transfer is closed or both sides are
+  // in reset. The pending register holds data only and has no reset.
+  always_ff @(posedge ring_clk) begin
+    if (node_init) begin
+      shadow <= LAMBDA_RESET;
+    end else if (start_write) begin
       shadow <= ring_lambda;
-    end else if (!ring_write && !transfer_open && pending_valid && !ring_rst) begin
+    end else if (start_pending) begin
       shadow <= pending;
     end
   end
@@ -93,35 +139,47 @@ module bme_ring
     end
   end
 
-  // We gate the acknowledge with the rst_n pin before synchronizing it,
-  // because the core clock may not have run yet and the flop can still hold
-  // its power-up value.
-  assign ack_gated = ack && rst_n;
-
+  // The acknowledge synchronizer has no reset: it follows the core's
+  // acknowledge through a ring reset.
   bme_sync u_ack_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
-    .d   (ack_gated),
+    .rst (1'b0),
+    .d   (ack),
     .q   (ack_sync)
   );
 
   // Core side
+  // The request synchronizer has no reset: it follows the request through a
+  // core reset.
   logic request_sync;
+  logic taken;
+  logic copy;
 
   bme_sync u_request_sync (
     .clk (clk),
-    .rst (rst),
+    .rst (1'b0),
     .d   (request),
     .q   (request_sync)
   );
 
+  // The core copies the shadow once for each transfer it sees, and again at
+  // its first edge after a reset that left the request or the acknowledge high.
+  assign copy = !rst && !taken && (request_sync || ack);
+
+  // The acknowledge has no reset and holds its value while the core is in reset
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      ack <= request_sync;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack <= 1'b0;
+      taken <= 1'b0;
       lambda <= LAMBDA_RESET;
     end else begin
-      ack <= request_sync;
-      if (request_sync && !ack) begin
+      taken <= (taken || copy) && (request_sync || ack);
+      if (copy) begin
         lambda <= shadow;
       end
     end

@@ -1,11 +1,11 @@
 include = "signoff/bme.limits.toml"
 design = "design.json"
 
-# The flow's build folder under build/ and the variant signed, the metal-only
-# patch on the base database; -D variant=eco judges a from-RTL build's timing ECO
+# The flow's build folder under build/ and the variant signed, the timing ECO's;
+# -D work=NAME or -D variant=base judges another build or the database before the ECO
 [vars]
 work = "flow"
-variant = "patch"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/asap7/bme/base/1_2_yosys.v"
@@ -17,15 +17,6 @@ gds = "build/$work/results/asap7/bme/$variant/6_final.gds"
 # Written by scripts/power_sources.py from the floorplan database
 sources.VDD = [["M9", 30.960, 17.000], ["M9", 30.960, 21.000], ["M9", 30.960, 25.000], ["M9", 30.960, 29.000], ["M9", 30.960, 33.000], ["M9", 30.960, 67.000], ["M9", 30.960, 71.000], ["M9", 30.960, 75.000], ["M9", 30.960, 79.000], ["M9", 30.960, 83.000], ["M9", 30.960, 117.000], ["M9", 30.960, 121.000], ["M9", 30.960, 125.000], ["M9", 74.160, 17.000], ["M9", 74.160, 21.000], ["M9", 74.160, 25.000], ["M9", 74.160, 29.000], ["M9", 74.160, 33.000], ["M9", 74.160, 67.000], ["M9", 74.160, 71.000], ["M9", 74.160, 75.000], ["M9", 74.160, 79.000], ["M9", 74.160, 83.000], ["M9", 74.160, 117.000], ["M9", 74.160, 121.000], ["M9", 74.160, 125.000], ["M9", 117.360, 17.000], ["M9", 117.360, 21.000], ["M9", 117.360, 25.000], ["M9", 117.360, 29.000], ["M9", 117.360, 33.000], ["M9", 117.360, 67.000], ["M9", 117.360, 71.000], ["M9", 117.360, 75.000], ["M9", 117.360, 79.000], ["M9", 117.360, 83.000], ["M9", 117.360, 117.000], ["M9", 117.360, 121.000], ["M9", 117.360, 125.000], ["M9", 182.160, 17.000], ["M9", 182.160, 21.000], ["M9", 182.160, 25.000], ["M9", 182.160, 29.000], ["M9", 182.160, 33.000], ["M9", 182.160, 67.000], ["M9", 182.160, 71.000], ["M9", 182.160, 75.000], ["M9", 182.160, 79.000], ["M9", 182.160, 83.000], ["M9", 182.160, 117.000], ["M9", 182.160, 121.000], ["M9", 182.160, 125.000], ["M9", 225.360, 17.000], ["M9", 225.360, 21.000], ["M9", 225.360, 25.000], ["M9", 225.360, 29.000], ["M9", 225.360, 33.000], ["M9", 225.360, 67.000], ["M9", 225.360, 71.000], ["M9", 225.360, 75.000], ["M9", 225.360, 79.000], ["M9", 225.360, 83.000], ["M9", 225.360, 117.000], ["M9", 225.360, 121.000], ["M9", 225.360, 125.000]]
 sources.VSS = [["M9", 49.360, 42.000], ["M9", 49.360, 46.000], ["M9", 49.360, 50.000], ["M9", 49.360, 54.000], ["M9", 49.360, 58.000], ["M9", 49.360, 92.000], ["M9", 49.360, 96.000], ["M9", 49.360, 100.000], ["M9", 49.360, 104.000], ["M9", 49.360, 108.000], ["M9", 92.560, 42.000], ["M9", 92.560, 46.000], ["M9", 92.560, 50.000], ["M9", 92.560, 54.000], ["M9", 92.560, 58.000], ["M9", 92.560, 92.000], ["M9", 92.560, 96.000], ["M9", 92.560, 100.000], ["M9", 92.560, 104.000], ["M9", 92.560, 108.000], ["M9", 157.360, 42.000], ["M9", 157.360, 46.000], ["M9", 157.360, 50.000], ["M9", 157.360, 54.000], ["M9", 157.360, 58.000], ["M9", 157.360, 92.000], ["M9", 157.360, 96.000], ["M9", 157.360, 100.000], ["M9", 157.360, 104.000], ["M9", 157.360, 108.000], ["M9", 200.560, 42.000], ["M9", 200.560, 46.000], ["M9", 200.560, 50.000], ["M9", 200.560, 54.000], ["M9", 200.560, 58.000], ["M9", 200.560, 92.000], ["M9", 200.560, 96.000], ["M9", 200.560, 100.000], ["M9", 200.560, 104.000], ["M9", 200.560, 108.000], ["M9", 243.760, 42.000], ["M9", 243.760, 46.000], ["M9", 243.760, 50.000], ["M9", 243.760, 54.000], ["M9", 243.760, 58.000], ["M9", 243.760, 92.000], ["M9", 243.760, 96.000], ["M9", 243.760, 100.000], ["M9", 243.760, 104.000], ["M9", 243.760, 108.000]]
-
-# Metal-only change on release 1.2's base layers
-# The used spare flops are new sinks of the clock tree.
-[frozen]
-start = "build/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_c26_sdfh_2", "spare_c38_sdfh_1"]
-reason = "metal-only change on release 1.2's base layers; spare_c26_sdfh_2 and spare_c38_sdfh_1 are the spare flops that the patch uses for u_ctrl.window_change and res_data[127], and each is clocked from a leaf of the tree"
 
 [[mode]]
 name = "func"
@@ -61,13 +52,13 @@ reason = "request and acknowledge of the lambda transfer, each into a two-flop s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow"]
-reason = "lambda shadow, stable while the request is open and copied when the synchronized request rises"
+reason = "lambda shadow, written only while the transfer is closed or both domains are in reset, and copied by the core only while the transfer is open: when the synchronized request rises, or at the core's first edge after a reset that left its request or acknowledge high"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func", "ring"]
-reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain; rst_n also by two flops in the ring domain, where the node reads it"
 
 [[allow]]
 what = "unread_input"

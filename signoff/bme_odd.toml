@@ -2,11 +2,11 @@
 include = "signoff/bme.limits.toml"
 design = "design.json"
 
-# The flow's build folder under build/ and the variant signed, the metal-only
-# patch on the base database; -D variant=eco judges a from-RTL build's timing ECO
+# The flow's build folder under build/ and the variant signed, the timing ECO's;
+# -D work=NAME or -D variant=base judges another build or the database before the ECO
 [vars]
 work = "flow"
-variant = "patch"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/asap7/bme/base/1_2_yosys.v"
@@ -18,15 +18,6 @@ gds = "build/$work/results/asap7/bme/$variant/6_final.gds"
 # Written by scripts/power_sources.py from the floorplan database
 sources.VDD = [["M9", 30.960, 3.160], ["M9", 30.960, 7.160], ["M9", 30.960, 41.160], ["M9", 30.960, 45.160], ["M9", 30.960, 49.160], ["M9", 30.960, 53.160], ["M9", 30.960, 57.160], ["M9", 30.960, 91.160], ["M9", 30.960, 95.160], ["M9", 30.960, 99.160], ["M9", 30.960, 103.160], ["M9", 30.960, 107.160], ["M9", 74.160, 3.160], ["M9", 74.160, 7.160], ["M9", 74.160, 41.160], ["M9", 74.160, 45.160], ["M9", 74.160, 49.160], ["M9", 74.160, 53.160], ["M9", 74.160, 57.160], ["M9", 74.160, 91.160], ["M9", 74.160, 95.160], ["M9", 74.160, 99.160], ["M9", 74.160, 103.160], ["M9", 74.160, 107.160], ["M9", 117.360, 3.160], ["M9", 117.360, 7.160], ["M9", 117.360, 41.160], ["M9", 117.360, 45.160], ["M9", 117.360, 49.160], ["M9", 117.360, 53.160], ["M9", 117.360, 57.160], ["M9", 117.360, 91.160], ["M9", 117.360, 95.160], ["M9", 117.360, 99.160], ["M9", 117.360, 103.160], ["M9", 117.360, 107.160], ["M9", 182.160, 3.160], ["M9", 182.160, 7.160], ["M9", 182.160, 41.160], ["M9", 182.160, 45.160], ["M9", 182.160, 49.160], ["M9", 182.160, 53.160], ["M9", 182.160, 57.160], ["M9", 182.160, 91.160], ["M9", 182.160, 95.160], ["M9", 182.160, 99.160], ["M9", 182.160, 103.160], ["M9", 182.160, 107.160], ["M9", 225.360, 3.160], ["M9", 225.360, 7.160], ["M9", 225.360, 41.160], ["M9", 225.360, 45.160], ["M9", 225.360, 49.160], ["M9", 225.360, 53.160], ["M9", 225.360, 57.160], ["M9", 225.360, 91.160], ["M9", 225.360, 95.160], ["M9", 225.360, 99.160], ["M9", 225.360, 103.160], ["M9", 225.360, 107.160]]
 sources.VSS = [["M9", 49.360, 16.160], ["M9", 49.360, 20.160], ["M9", 49.360, 24.160], ["M9", 49.360, 28.160], ["M9", 49.360, 32.160], ["M9", 49.360, 66.160], ["M9", 49.360, 70.160], ["M9", 49.360, 74.160], ["M9", 49.360, 78.160], ["M9", 49.360, 82.160], ["M9", 49.360, 116.160], ["M9", 49.360, 120.160], ["M9", 49.360, 124.160], ["M9", 92.560, 16.160], ["M9", 92.560, 20.160], ["M9", 92.560, 24.160], ["M9", 92.560, 28.160], ["M9", 92.560, 32.160], ["M9", 92.560, 66.160], ["M9", 92.560, 70.160], ["M9", 92.560, 74.160], ["M9", 92.560, 78.160], ["M9", 92.560, 82.160], ["M9", 92.560, 116.160], ["M9", 92.560, 120.160], ["M9", 92.560, 124.160], ["M9", 157.360, 16.160], ["M9", 157.360, 20.160], ["M9", 157.360, 24.160], ["M9", 157.360, 28.160], ["M9", 157.360, 32.160], ["M9", 157.360, 66.160], ["M9", 157.360, 70.160], ["M9", 157.360, 74.160], ["M9", 157.360, 78.160], ["M9", 157.360, 82.160], ["M9", 157.360, 116.160], ["M9", 157.360, 120.160], ["M9", 157.360, 124.160], ["M9", 200.560, 16.160], ["M9", 200.560, 20.160], ["M9", 200.560, 24.160], ["M9", 200.560, 28.160], ["M9", 200.560, 32.160], ["M9", 200.560, 66.160], ["M9", 200.560, 70.160], ["M9", 200.560, 74.160], ["M9", 200.560, 78.160], ["M9", 200.560, 82.160], ["M9", 200.560, 116.160], ["M9", 200.560, 120.160], ["M9", 200.560, 124.160], ["M9", 243.760, 16.160], ["M9", 243.760, 20.160], ["M9", 243.760, 24.160], ["M9", 243.760, 28.160], ["M9", 243.760, 32.160], ["M9", 243.760, 66.160], ["M9", 243.760, 70.160], ["M9", 243.760, 74.160], ["M9", 243.760, 78.160], ["M9", 243.760, 82.160], ["M9", 243.760, 116.160], ["M9", 243.760, 120.160], ["M9", 243.760, 124.160]]
-
-# Metal-only change on release 1.2's base layers
-# The used spare flops are new sinks of the clock tree.
-[frozen]
-start = "build/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_c26_sdfh_2", "spare_c38_sdfh_1"]
-reason = "metal-only change on release 1.2's base layers; spare_c26_sdfh_2 and spare_c38_sdfh_1 are the spare flops that the patch uses for u_ctrl.window_change and res_data[127], and each is clocked from a leaf of the tree"
 
 [[mode]]
 name = "func"
@@ -62,13 +53,13 @@ reason = "request and acknowledge of the lambda transfer, each into a two-flop s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow"]
-reason = "lambda shadow, stable while the request is open and copied when the synchronized request rises"
+reason = "lambda shadow, written only while the transfer is closed or both domains are in reset, and copied by the core only while the transfer is open: when the synchronized request rises, or at the core's first edge after a reset that left its request or acknowledge high"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ring_n"]
 modes = ["func", "ring"]
-reason = "asynchronous reset pins, each synchronized by two flops in its own domain"
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain; rst_n also by two flops in the ring domain, where the node reads it"
 
 [[allow]]
 what = "unread_input"
