@@ -40,9 +40,10 @@ set_load 5 [all_outputs]
 # The request, the acknowledge and the eight shadow bits are the only paths
 # between the two clocks. The request and acknowledge each enter a two-flop
 # synchronizer and the shadow is held while the core can copy it, so each
-# path is bounded to one core period, clock trees left out and hold cut.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# path is bounded to one core period (crossing_delay), clock trees left out
+# and hold cut.
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $crossing_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 

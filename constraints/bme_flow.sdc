@@ -9,6 +9,7 @@ create_generated_clock -name ring_clk_out -source [get_ports ring_clk_in] -divid
 set core_input_delay 360
 set core_output_delay 400
 set link_delay 4000
+set crossing_delay 889
 set link_at_pin 1
 source constraints/bme_common.tcl
 

@@ -17,5 +17,6 @@ set_case_analysis 0 [get_ports scan_en]
 set core_input_delay 360
 set core_output_delay 400
 set link_delay 4000
+set crossing_delay 889
 set link_at_pin 1
 source constraints/bme_common.tcl

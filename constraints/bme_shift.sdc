@@ -17,4 +17,12 @@ set core_input_delay 4000
 set core_output_delay 4000
 set link_delay 4000
 set link_at_pin 0
+set crossing_delay 10000
 source constraints/bme_common.tcl
+
+# scan_en against the ring clock
+# The ring node's flops count scan_en from the ring clock too, with the same
+# 4 ns budget. A path that counts it from the other clock is a crossing, and
+# gets the crossing's bound of one core period, 10 ns in this mode.
+set_input_delay {*}$ring_clock -max $core_input_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]

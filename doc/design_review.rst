@@ -55,7 +55,8 @@ does not fail, the fix column gives the reason.
        gate, so the flow never repairs hold on gated shift paths.
      - serious
      - The flow times one constraint file with ``scan_en`` and the resets
-       free; sign-off's modes fix them by case analysis.
+       free. Sign-off's ``shift`` mode fixes the resets by case analysis and
+       times ``scan_en`` as a port, so the gates pass the clock there too.
      - shift-mode hold at the fast corner in the full sign-off run; the scan
        shift simulation
    * - R5
@@ -86,9 +87,12 @@ does not fail, the fix column gives the reason.
        sees the stale acknowledge and drops its request, so the core never
        takes the write and keeps lambda at its reset value.
      - serious
-     - The acknowledge is ANDed with the ``rst_n`` pin ahead of the node's
-       synchronizer, and ``rst_n`` must stay low for at least four ``clk``
-       cycles with ``clk`` running.
+     - The node reads ``rst_n`` through a synchronizer of its own and takes
+       no acknowledge as the end of a transfer while it sees the core in
+       reset. A ring reset at that time clears the node's handshake and sets
+       the shadow to 16, so a power-up acknowledge that the core takes after
+       its reset finds 16 or the waiting write. ``rst_n`` must stay low for
+       at least four ``clk`` cycles with ``clk`` running.
      - ``cold_start``
    * - S2
      - At the full block rate a block is always in flight, so upstream cannot

@@ -378,10 +378,11 @@ clock's tree hangs below it. flow/scripts/ring_clock.tcl places the buffer in
 the first row right above the pin and fixes it before placement, so that
 neither the placer nor the tree builder moves it. In run release_11 it stands
 at (199.48, 2.16) um, 2.2 um from the pin, where release_full had it 62 um
-north. The ring clock's 35 registers hang on eight BUFx6f leaf buffers that
-cts.tcl places at the centroids of clusters of at most 12 registers within
-20 um, as it does for ``clk``, and the tree builder builds only the levels
-from the pin buffer to those leaves and to the ``ring_clk_out`` output
+north. The ring clock's registers (37 in the RTL, 35 in run release_11) hang
+on BUFx6f leaf buffers, eight in that run, that cts.tcl places at the
+centroids of clusters of at most 12 registers within 20 um, as it does for
+``clk``, and the tree builder builds only the levels from the pin buffer to
+those leaves and to the ``ring_clk_out`` output
 buffer. Before that, the tree builder clustered the registers itself and
 hung the ring reset synchronizer, beside the south pin, on a buffer 80 um
 away (run release_11, 68.6 ps of clock slew at TT). The Liberty check of run release_11 finds the model's forwarded clock
@@ -393,7 +394,8 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the pin, and each is
-synchronized with two flops in its own domain. Every register has a
+synchronized with two flops in its own domain. ``rst_n`` is also synchronized
+in the ring domain, where the lambda crossing reads it. Every register has a
 synchronous reset or none, so each domain needs its clock running while its
 reset is low.
 
@@ -409,20 +411,31 @@ reset is low.
        low, ``res_valid`` low and ``res_data`` at zero; sets lambda to 16;
        clears both hash tables after the reset (256 cycles, with
        ``win_hash_ready`` low); keeps the window contents; leaves the ring
-       node alone, and an open ring write is taken when the reset ends
+       node's transfer open, and the core takes an open ring write at its
+       first ``clk`` edge after the reset
      - hold it low for at least four ``clk`` cycles with ``clk`` running
    * - ``rst_ring_n`` (ring node)
-     - drops the packet in the node's stage (both ring outputs go to zero),
-       the pending write and the open request; keeps the core's lambda, and
-       if the core has already seen the request it still copies the shadow
+     - drops the packet in the node's stage (both ring outputs go to zero)
+       and the pending write, and takes no write; lets an open transfer
+       finish, so the core takes its write and otherwise keeps its lambda; a
+       write after the reset waits until that transfer closes. This holds with
+       ``clk`` at any rate, running or stopped
      - hold it low across at least two ``ring_clk`` edges with the ring clock
        running, so that the synchronizer gives the node at least one reset
-       edge
+       edge, and begin it at least three ring cycles after ``rst_n`` last rose
 
-The four ``clk`` cycles come from the lambda crossing. The node's acknowledge
-synchronizer takes the core's acknowledge ANDed with the ``rst_n`` pin, and
-the core's acknowledge flop holds its power-up value until the core has taken
-a reset edge with its clock running.
+With four ``clk`` cycles low, the core is in reset at four edges or more,
+whatever its reset synchronizer held when ``clk`` started, and the core's
+request synchronizer, which has no reset, holds the node's request by the
+time the reset ends.
+
+The node sees ``rst_n`` through two flops of its own, two or three ring
+edges late, and a ring reset at an edge where it sees the core in reset
+clears the request and sets the shadow to 16. So a ring reset must begin at
+least three ring cycles after ``rst_n`` last rose, and when both resets are
+low together, as at bring-up, ``rst_n`` must fall at least two ``clk`` cycles
+before ``rst_ring_n`` (or both be low from power-up) and stay low until at
+least three ring cycles after ``rst_ring_n`` rises.
 
 We suggest one ``rst_ring_n`` net for all eight copies. Each node then leaves
 reset within one ring edge of the others, and a packet sent on the bottom
@@ -442,17 +455,29 @@ passes every other packet north with the hop decremented.
 2. Send the eight packets with hop 0 to 7 on eight consecutive ring cycles.
    The packet with hop ``k`` is taken by copy ``k`` ``k`` ring edges after it
    enters copy 0, so the last write lands 14 ring edges after the first packet
-   enters. A write opens a lambda transfer, which waits because the node sees
-   no acknowledge while ``rst_n`` is low. A second write to the same copy
-   waits in its pending register, and the newest one wins.
+   enters. A write opens a lambda transfer, which stays open until the core
+   has taken it. If the core's acknowledge flop came up high, the node sees
+   a transfer open already, and the write waits in the pending register
+   until the core has dropped that acknowledge after its reset. A second
+   write to the same copy waits in its pending register, and the newest one
+   wins.
 3. Start ``clk``, hold ``rst_n`` low for at least four ``clk`` cycles, and
-   release it. Each core copies the waiting lambda at its third ``clk`` edge
-   after the reset ends, and both hash tables clear in the 256 cycles after
-   the reset.
+   release it at least three ring cycles after ``rst_ring_n`` rose. Each core
+   copies a waiting write at its first ``clk`` edge after the reset ends,
+   because its request synchronizer has no reset and already holds the
+   request. A write that waited in the pending register is copied once the
+   core has dropped that acknowledge: at the rated clocks, within four ring
+   cycles after ``rst_n`` rises for one write to a copy and within seven for
+   two. Both hash tables clear in the 256 cycles after the reset. If ``clk``
+   starts less than three ring cycles before ``rst_n`` rises, a write in that
+   time can change the shadow as the core copies it on an acknowledge that
+   its first edges loaded before the reset had acted. The core then copies
+   the shadow again two edges later, before any block can use lambda.
 
 A copy that gets no write keeps lambda at 16. A write taken while the core
-runs is used by blocks whose last beat comes at least 20 ns after the ring
-edge that took it.
+runs, to a copy with no open transfer, is used by blocks whose last beat comes
+at least one ring cycle and four ``clk`` cycles after the ring edge that took
+it, 13.6 ns at the rated clocks.
 
 Latency and upstream rules
 --------------------------

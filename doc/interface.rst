@@ -397,7 +397,7 @@ Outcomes where requests meet:
        ``L + 17`` to ``L + 21`` sets the block's window-change flag (above)
    * - ring write to a node with an open transfer
      - the write waits in the pending register; the newest pending write wins
-       and is sent when the transfer closes
+       and is sent at the first ring edge at which the transfer is closed
    * - core reset during a transfer
      - described under Resets
 
@@ -425,20 +425,31 @@ edge; the transfer is open when ``req`` or ``ack_sync`` is high):
 * with no write, a closed transfer and a pending write, the pending value
   loads the shadow and raises ``req``;
 * ``req`` falls at an edge where ``req`` and ``ack_sync`` are both high;
-* ``ack_sync`` is ``ack AND rst_n`` through two flops.
+* ``ack_sync`` is ``ack`` through two flops with no reset.
 
-A ring reset clears ``req``, the pending flag and both ``ack_sync`` flops.
+A ring reset clears the packet stage and the pending flag and takes no
+write, and leaves ``req``, the shadow and ``ack_sync`` running, so an open
+transfer finishes. The node also sees the core's reset (``core_held``)
+through two flops of its own on ``rst_n``: if ``rst_n`` is low in ring cycle
+``c``, at ring edge ``c + 2`` and after, and if it is high again in ring
+cycle ``d``, up to ring edge ``d + 1``. A ring reset edge at which the node
+sees the core in reset also clears ``req`` and loads the shadow with 16.
 
-Core side, at each non-reset core edge: ``req`` passes through two flops to
-``req_sync``; ``ack`` is loaded with ``req_sync``; lambda is loaded with the
-shadow when ``req_sync`` is high and ``ack`` is low. A core reset clears these
-flops and sets lambda to 16.
+Core side: ``req`` passes through two flops with no reset to ``req_sync``,
+which follows ``req`` through a core reset. At each non-reset core edge
+``ack`` is loaded with ``req_sync``, and lambda is loaded with the shadow at
+the first non-reset edge at which ``req_sync`` or ``ack`` is high, and again
+only after an edge at which both were low. A core reset sets lambda to 16 and
+leaves ``ack`` holding its value, so the first edge after the reset copies the
+shadow when ``req_sync`` or ``ack`` is high.
 
-A block uses the lambda held during its cycle ``L``. In practice a write
-taken at ring edge ``t`` is used by blocks whose ``L`` is at least 20 ns later
-(one ring cycle and four core cycles, with margin), and a write that goes
-through the pending register by blocks at least 40 ns after the open transfer
-closes.
+A block uses the lambda held during its cycle ``L``. A write taken at ring
+edge ``t`` to a closed transfer is used by blocks whose ``L`` is at least one
+ring cycle and four core cycles after ``t`` (13.6 ns at the rated clocks). A
+write that goes through the pending register loads the shadow and raises
+``req`` at the first ring edge at which the transfer is closed, and is used
+by blocks whose ``L`` is at least one ring cycle and four core cycles after
+that edge.
 
 Resets
 ------
@@ -451,17 +462,24 @@ Resets
    * - core reset
      - blocks in flight and the open block dropped, no result; queued window
        writes dropped; a table operation in progress dropped; both readies low;
-       ``res_valid`` low and ``res_data`` zero; lambda 16; both tables cleared
+       ``res_valid`` low and ``res_data`` zero; lambda 16, and after the
+       reset the shadow if a transfer is open (next row); both tables cleared
        after the reset, ``win_hash_ready`` low until the clear ends
    * - core reset during a ring transfer
-     - the node sees no acknowledge while ``rst_n`` is low; the core takes the
-       open request after its reset
+     - the node keeps the transfer open and the shadow unchanged, and the core
+       takes the shadow at its first edge after the reset. A reset whose
+       ``rst_n`` falls while ``req`` is high always ends with that write, and
+       a write taken during the reset reaches the core after it. A reset that
+       begins after the core has dropped ``ack``, with no write during it,
+       ends with lambda 16
    * - first cycle after a core reset
      - ``win_pix_ready`` is high and a header is taken; its lookup finds no
        entry, since the clear is running
    * - ring reset
-     - the packet stage, pending write and open request dropped; the core's
-       lambda kept
+     - the packet stage and pending write dropped, no write taken; an open
+       transfer finishes and the core takes its write, and the core's lambda
+       is otherwise kept; a later write waits until that transfer closes. This
+       holds at any clock ratio, with ``clk`` running or stopped
    * - first ring cycle after a ring reset
      - a packet is taken and passed on
    * - window contents across a core reset

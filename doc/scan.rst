@@ -1,12 +1,14 @@
 Scan
 ====
 
-Every register in bme is a scan flop, and all 8,446 of them shift on 16
-chains. Chains 0 to 14 hold the core flops, which are clocked by ``clk``
-directly or through a clock gate, and they are balanced to within one flop.
-Chain 15 holds the 35 flops of the ring node's own clock ``ring_clk``: the
-packet stage, the ring reset synchronizer, the shadow, pending and request
-registers and the acknowledge synchronizer. No chain mixes the two clocks.
+Every register in bme is a scan flop, and all of them (8,446 in run
+scan_insertion) shift on 16 chains. Chains 0 to 14 hold the core flops, which
+are clocked by ``clk`` directly or through a clock gate, and they are balanced
+to within one flop. Chain 15 holds the 37 flops of the ring node's own clock
+``ring_clk`` in the RTL: the packet stage (13), the ring reset synchronizer
+and the node's synchronizer of ``rst_n`` (``u_ring.u_core_held_sync``), 2
+each, the request and pending flags, the shadow and pending registers
+(8 each) and the acknowledge synchronizer (2). No chain mixes the two clocks.
 The scan ports are in the RTL, and the flow inserts the flops and chains.
 
 Shifting
@@ -28,7 +30,9 @@ when L is odd. After L edges, the flop at position i (1 is next to
 even. For example, chain 0 has 561 flops, so a 1 shifted in returns as a 0
 561 edges later. Chain 11 has 560 flops and returns it as a 1.
 
-The table gives the chains of run scan_insertion (see the run record).
+The table gives the chains of run scan_insertion (see the run record), which
+had 35 flops on chain 15. With the 37 of the RTL, chain 15 returns a bit
+inverted, as before.
 The wire column is the sum of the distances from pin to flop to flop to pin,
 measured between cell centres after global placement.
 
@@ -95,8 +99,9 @@ clocked more than 5 ps later, and shift setup has nanoseconds to spare at
 
 No chain may end on the first stage of a synchronizer, which is the
 ``first_stage`` register of each ``bme_sync`` and ``bme_reset_sync``
-(``u_core_reset_sync``, ``u_ring.u_ring_reset_sync``, ``u_ring.u_ack_sync``
-and ``u_ring.u_request_sync``). Its QN would then drive an output port as well
+(``u_core_reset_sync``, ``u_ring.u_ring_reset_sync``,
+``u_ring.u_core_held_sync``, ``u_ring.u_ack_sync`` and
+``u_ring.u_request_sync``). Its QN would then drive an output port as well
 as the second stage, and the crossings check would no longer see a
 synchronizer. If the order ends on one, it changes places with the last flop
 that is not one.

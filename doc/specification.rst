@@ -105,8 +105,10 @@ so ``len(0) = 1``, ``len(+-1) = 3``, ``len(+-2) = len(+-3) = 5`` and
     cost = sad_bi + ((lambda * (len(mv0x) + len(mv0y) + len(mv1x) + len(mv1y))) >> 2)
 
 Lambda is the 8-bit value held in the core in cycle ``L`` (a write that lands
-at edge ``L`` is used from the next block on). The largest cost is
-16,320 + 3,825 = 20,145, which fits the 15-bit field.
+at edge ``L`` is used from the next block on). The longest codes are
+``len(+-120) = 15`` and ``len(+-56) = 13``, so the largest vector term is
+(255 x (15 + 13 + 15 + 13)) >> 2 = 3,570 and the largest cost
+16,320 + 3,570 = 19,890, which fits the 15-bit field.
 
 The result carries phase B's winning cost and ``sad_bi``, the two final
 vectors, both pairing SADs and slots, the hit counts, lambda, the offsets
@@ -298,36 +300,57 @@ The two are asynchronous.
 
 Lambda crosses from the ring to the core as held data. The node writes the
 shadow register and raises a request; the core synchronizes the request with
-two flops, copies the shadow when the synchronized request rises and returns
-it as the acknowledge; the node synchronizes the acknowledge with two flops
-and drops the request when it rises. The transfer is closed when both request
-and synchronized acknowledge are low. A write that arrives while a transfer is
-open goes to a pending register, where a newer write replaces it, and starts
-the next transfer when the open one closes. No write is lost, and the core
-always ends with the newest one. The shadow and pending registers have no
-reset and are stable while the core can sample them.
+two flops, copies the shadow once when it sees the synchronized request high
+and returns the synchronized request as the acknowledge; the node synchronizes
+the acknowledge with two flops and drops the request when it sees it high.
+The transfer stays open until the node has seen the acknowledge low again. A
+write that arrives while a transfer is open goes to a pending register, where
+a newer write replaces it, and starts the next transfer when the open one
+closes. No write is lost,
+and the core always ends with the newest one. The pending register has no
+reset, and the shadow changes only while the transfer is closed or both sides
+are in reset, so it is stable while the core can sample it.
 
-The acknowledge is ANDed with the ``rst_n`` pin before the node's
-synchronizer. A node that has left its reset while the core clock has not yet
-run (ring mode at bring-up) would otherwise see the power-up value of the
-acknowledge flop and could close a transfer that the core never took.
-``rst_n`` must be held low for at least four ``clk`` cycles with ``clk``
-running, so that the acknowledge flop has been reset before the pin rises.
+The core's acknowledge and request synchronizer have no reset, and the
+acknowledge holds its value while the core is in reset, so a transfer that is
+open when a core reset begins is still open, with the shadow unchanged, when
+the reset ends. A ring reset clears the request only at an edge at which the
+node sees the core in reset, through a two-flop synchronizer of its own on
+the ``rst_n`` pin, and then also sets the shadow to 16. So at power-up, where
+the core's acknowledge flop keeps its power-up value until the core leaves
+its first reset, a core that takes the shadow on that acknowledge finds 16,
+and a write in ring mode either opens a transfer at once or, if that
+acknowledge came up high, waits in the pending register until the core has
+dropped it. ``rst_n`` must be held low for at least four ``clk`` cycles with
+``clk`` running. The core is then in reset at four edges or more, whatever its
+reset synchronizer held before, and the request synchronizer follows the
+node's request before the reset ends.
 
 Every register is a D flop with a synchronous reset or none, so that every
 register can be a scan flop. Each domain synchronizes its own reset pin with
-two flops; the pin is asynchronous. If ``rst_n`` is low in cycle ``c`` the
-core is in reset at edge ``c + 2`` and after, and if it is high again in
-cycle ``d`` the last reset edge is ``d + 1``. The ring domain behaves alike on
-its own edges.
+two flops, and the ring domain also synchronizes ``rst_n``. The pins are
+asynchronous. If ``rst_n`` is low in cycle ``c`` the core is in reset at edge
+``c + 2`` and after, and if it is high again in cycle ``d`` the last reset
+edge is ``d + 1``. The ring domain behaves alike on its own edges.
 
 A core reset alone drops the blocks in flight and the partial block, empties
 the pixel queue and drops a table operation in progress, holds both readies
 low, holds ``res_valid`` low and ``res_data`` at zero, returns lambda to 16,
-and starts the clear of both tables when it ends. An open ring request is
-taken once the reset ends. A ring reset alone drops the packet in its stage,
-the pending write and the open request, and leaves the core's lambda alone;
-if the core had already seen the request it still copies the shadow. No port
+and starts the clear of both tables when it ends. If the core's synchronized
+request or its acknowledge is high when the reset ends, as it is whenever
+``rst_n`` falls while the request is high, the core copies the shadow at its
+first edge after the reset, so a write in transfer is not lost. A ring reset
+alone drops the packet in its stage and the pending write and takes no write,
+but lets an open transfer run to its end, so the core takes that write and
+otherwise keeps its lambda, and a write after the reset waits until the
+transfer closes. Neither outcome depends on the ratio of the two clocks, and
+``clk`` may be stopped during a ring reset. Because the node sees ``rst_n``
+two or three ring edges late, a ring reset must begin at least three ring
+cycles after ``rst_n`` last rose. When the two resets are low together (at
+power-up and bring-up), ``rst_n`` must fall at least two ``clk`` cycles before
+``rst_ring_n`` (or both be low from power-up) and rise at least three ring
+cycles after ``rst_ring_n`` rises, so that the node's reset edges that clear
+the request and the shadow all fall while the core is in reset. No port
 accepts a transfer while the logic behind it is in reset, because each ready
 is its register ANDed with the inverted synchronized reset.
 
@@ -347,18 +370,22 @@ Modes and test
      - core ports: input 360 ps, output 400 ps; ring ports 4 ns at the pins
    * - ``ring``
      - ``ring_clk`` 10 ns, ``clk`` stopped
-     - ``scan_en`` 0
+     - ``clk`` 0, ``scan_en`` 0
      - ring ports as in ``func``
    * - ``shift``
      - ``clk`` and ``ring_clk`` 10 ns
-     - ``scan_en`` 1, resets inactive
-     - every port 4 ns
+     - ``rst_n`` and ``rst_ring_n`` 1
+     - every port 4 ns; ``scan_en`` 4 ns against each clock
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode, with 5%
-derates. The crossing is bounded by ``set_max_delay -ignore_clock_latency``
-with its hold check cut. The flow times one constraint file in which
-``scan_en`` and both resets are free, so that shift paths get hold repair;
-sign-off's modes fix them by case analysis.
+derates. The crossing is bounded to one core period (889 ps, 10 ns in
+``shift``) by ``set_max_delay -ignore_clock_latency`` with its hold check
+cut. The flow times one constraint file in which
+``scan_en`` and both resets are free, so that shift paths get hold repair.
+Sign-off's modes fix ``scan_en`` at 0 in ``func`` and ``ring`` and the resets
+inactive in ``shift`` by case analysis, and ``shift`` times ``scan_en`` as a
+port, against ``clk`` for the core's flops and clock gates and against
+``ring_clk`` for the node's flops.
 
 Full scan uses 16 chains: 15 balanced chains on ``clk`` and one on
 ``ring_clk``, so that no chain mixes domains, and no chain ends on the first

@@ -1,5 +1,6 @@
 """Bit-exact, cycle-exact model of Battambang-ME at its ports."""
 
+import copy
 import re
 from collections import deque
 from dataclasses import dataclass
@@ -22,6 +23,31 @@ PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "bme_pkg.sv"
 
 class ModelError(Exception):
     """The stimulus makes an output depend on a value that the specification leaves undefined."""
+
+
+# Three-valued logic of the crossing flops: 0, 1, or None for a power-up value
+
+def logic_not(value):
+    return None if value is None else 1 - value
+
+
+def logic_and(*values):
+    if 0 in values:
+        return 0
+    return None if None in values else 1
+
+
+def logic_or(*values):
+    if 1 in values:
+        return 1
+    return None if None in values else 0
+
+
+def choose(select, high, low):
+    """A multiplexer whose output is known while both inputs agree, whatever the select."""
+    if select is None:
+        return high if high == low else None
+    return high if select else low
 
 
 def sad_columns_from_package(path=PACKAGE):
@@ -260,6 +286,10 @@ class Core:
     def in_reset(self):
         return self.reset_sync[1] == 0
 
+    def running(self):
+        """Out of a reset that it has taken, as the core's own synchronizer has it now."""
+        return self.defined and self.reset_sync[1] == 1
+
     def outputs(self):
         if not self.defined:
             return None
@@ -283,21 +313,20 @@ class Core:
         self.operation = {"kind": "clear", "refs": (0, 1), "pointer": 0, "earliest": self.edge_number + 1}
         self.res_valid = False
         self.res_data = 0
-        self.req_sync = [0, 0]
-        self.ack = 0
-        self.lam = LAMBDA_RESET
 
-    def edge(self, pins, request, shadow):
+    def edge(self, pins, crossings):
+        """crossings: the lambda crossing under each set of power-up values that the run can still tell apart."""
         self.edge_number += 1
         n = self.edge_number
         in_reset = self.in_reset()
+        rst = None if self.reset_sync[1] is None else int(in_reset)
         self.reset_sync = [pins.rst_n, self.reset_sync[0]]
         events = {"edge": n, "reset": in_reset, "pix_taken": False, "hash_taken": False,
                   "accepted": None, "completed": None, "result": None, "written": None}
         if in_reset:
             self._reset()
-            return events
-        if not self.defined:
+        if in_reset or not self.defined:
+            events.update(crossing_edges(crossings, rst, n))
             return events
 
         pix_ready = self.pix_ready
@@ -333,10 +362,14 @@ class Core:
                     block.last = n
                     events["completed"] = block
                     if self.last_accepted is None or n - self.last_accepted >= BLOCK_INTERVAL:
-                        if self.lam is None:
-                            raise ModelError(f"block at edge {n} uses a lambda copied from an unwritten shadow")
+                        lambdas = sorted({crossing.lam for crossing in crossings}, key=str)
+                        if lambdas == [None]:
+                            raise ModelError(f"block at edge {n} uses a lambda that rests on a power-up value")
+                        if len(lambdas) > 1:
+                            raise ModelError(f"block at edge {n} takes lambda {' or '.join(map(str, lambdas))}, "
+                                             "by the power-up value of the core's acknowledge")
                         self.last_accepted = n
-                        block.lam = self.lam
+                        block.lam = lambdas[0]
                         self.in_flight.append(block)
                         events["accepted"] = block
 
@@ -374,13 +407,7 @@ class Core:
                 self.in_flight.remove(block)
                 events["result"] = block
 
-        # Lambda crossing, core side
-        if self.req_sync[1] is None or self.ack is None:
-            raise ModelError(f"core edge {n} samples the ring request before the ring reset has acted")
-        if self.req_sync[1] and not self.ack:
-            self.lam = shadow
-        self.ack = self.req_sync[1]
-        self.req_sync = [request, self.req_sync[0]]
+        events.update(crossing_edges(crossings, 0, n))
         return events
 
     def _lookup(self, block, bank):
@@ -459,14 +486,111 @@ class Core:
             block.refine_rows[ref][step] = [line[(x - self.half + index) % WINDOW_WIDTH] for index in range(width)]
 
 
+class Crossing:
+    """The lambda crossing's registers in both domains, for one set of power-up values."""
+
+    def __init__(self):
+        # Core side
+        self.request_sync = [None, None]
+        self.ack = None
+        self.taken = None
+        self.lam = None
+
+        # Node side
+        self.ack_sync = [None, None]
+        self.req = None
+        self.pending_flag = None
+        self.shadow = None
+        self.pending = None
+
+        # The shadow has changed since the core's previous edge (None before its first)
+        self.shadow_moved = None
+
+    def state(self):
+        # The pending register is read only while its flag is set, and is loaded whenever the flag is
+        pending = None if self.pending_flag == 0 else self.pending
+        return (tuple(self.request_sync), self.ack, self.taken, self.lam, tuple(self.ack_sync), self.req,
+                self.pending_flag, self.shadow, pending, self.shadow_moved)
+
+    def with_ack(self, ack):
+        crossing = copy.copy(self)
+        crossing.ack = ack
+        return crossing
+
+    def core_edge(self, rst, edge):
+        """The request synchronizer and the acknowledge have no reset, and the acknowledge holds while the
+        core is in reset, so they run through every edge from power-up."""
+        request_sync, ack, taken, lam = self.request_sync[1], self.ack, self.taken, self.lam
+        copied = logic_and(logic_not(rst), logic_not(taken), logic_or(request_sync, ack))
+
+        # A copy while the core's reset synchronizer still holds its power-up value is overwritten by the
+        # reset that follows
+        if self.shadow_moved and copied != 0 and rst == 0:
+            raise ModelError(f"core edge {edge} may copy a shadow that changed since its previous edge")
+        self.shadow_moved = False
+        self.ack = choose(rst, ack, request_sync)
+        self.taken = choose(rst, 0, logic_and(logic_or(taken, copied), logic_or(request_sync, ack)))
+        self.lam = choose(rst, LAMBDA_RESET, choose(copied, self.shadow, lam))
+        self.request_sync = [self.req, self.request_sync[0]]
+        return {"request_sync": request_sync, "ack": ack, "lambda": lam, "copy": copied}
+
+    def ring_edge(self, ring_rst, node_init, ring_write, lam, edge):
+        ack_sync = self.ack_sync[1]
+        self.ack_sync = [self.ack, self.ack_sync[0]]
+        events = {"request": self.req, "ack_sync": ack_sync, "write": False, "pending": False}
+        if ring_rst is None:
+            return events
+        transfer_open = logic_or(self.req, ack_sync)
+        start_write = logic_and(ring_write, logic_not(transfer_open))
+        start_pending = logic_and(logic_not(ring_rst), 1 - ring_write, logic_not(transfer_open), self.pending_flag)
+        start = logic_or(start_write, start_pending)
+        if node_init == 0 and start is None:
+            raise ModelError(f"ring edge {edge}: a ring write or pending write is decided on a power-up value")
+        request = choose(node_init, 0, choose(start, 1, choose(ack_sync, 0, self.req)))
+        pending_flag = choose(ring_rst, 0, choose(ring_write, transfer_open, choose(transfer_open, self.pending_flag, 0)))
+        if (self.req is not None and request is None) or (self.pending_flag is not None and pending_flag is None):
+            raise ModelError(f"ring edge {edge}: the end of a lambda transfer depends on a power-up value")
+        shadow = choose(node_init, LAMBDA_RESET, choose(start_write, lam, choose(start_pending, self.pending,
+                                                                                 self.shadow)))
+        if shadow != self.shadow and self.shadow_moved is not None:
+            self.shadow_moved = True
+        self.shadow = shadow
+        waits = logic_and(ring_write, transfer_open)
+        self.pending = choose(waits, lam, self.pending)
+        self.req, self.pending_flag = request, pending_flag
+        events.update({"write": start_write == 1, "pending": waits == 1})
+        return events
+
+
+def resolve(crossings):
+    """A crossing whose acknowledge holds a power-up value splits into one for each value, since the core
+    keeps it through its reset. Crossings that have come to the same state merge."""
+    states = {}
+    for crossing in crossings:
+        for choice in ([crossing] if crossing.ack is not None else [crossing.with_ack(0), crossing.with_ack(1)]):
+            states.setdefault(choice.state(), choice)
+    return list(states.values())
+
+
+def agreed(values):
+    """The value that every crossing agrees on, else None."""
+    values = list(values)
+    return values[0] if all(value == values[0] for value in values) else None
+
+
+def crossing_edges(crossings, rst, edge):
+    seen = [crossing.core_edge(rst, edge) for crossing in crossings]
+    return {key: agreed(events[key] for events in seen) for key in seen[0]}
+
+
 class RingNode:
-    """The ring_clk domain: packet stage and the ring side of the lambda crossing."""
+    """The ring_clk domain: packet stage, and the node's view of both resets."""
 
     def __init__(self):
         self.reset_sync = [None, None]
+        self.held_sync = [None, None]
         self.defined = False
-        self.shadow = None
-        self.pending = None
+        self.edge_number = -1
 
     def in_reset(self):
         return self.reset_sync[1] == 0
@@ -476,49 +600,37 @@ class RingNode:
             return None
         return {"valid": self.valid_out, "data": self.data_out}
 
-    def edge(self, pins, ack, rst_n):
-        in_reset = self.in_reset()
+    def edge(self, pins, rst_n, crossings, core_running=False):
+        """core_running: the core is out of a reset that it has taken, so the node must not initialize."""
+        self.edge_number += 1
+        m = self.edge_number
+        ring_rst = None if self.reset_sync[1] is None else int(self.reset_sync[1] == 0)
+        core_held = None if self.held_sync[1] is None else int(self.held_sync[1] == 0)
         self.reset_sync = [pins.rst_ring_n, self.reset_sync[0]]
-        events = {"reset": in_reset, "write": False, "pending": False}
-        if in_reset:
-            self.defined = True
-            self.valid_out = 0
-            self.data_out = 0
-            self.req = 0
-            self.pending_flag = 0
-            self.ack_sync = [0, 0]
-            return events
-        if not self.defined:
+        self.held_sync = [rst_n, self.held_sync[0]]
+        node_init = logic_and(ring_rst, core_held)
+        hop = (pins.data >> 8) & 0xF
+        lam = pins.data & 0xFF
+        ring_write = int(bool(pins.valid) and hop == 0 and not ring_rst)
+        if ring_rst is not None:
+            if node_init is None:
+                raise ModelError(f"ring edge {m}: a ring reset is decided on a power-up value")
+            if node_init and core_running:
+                raise ModelError(f"ring edge {m}: the node initializes after the core has left its reset")
+        seen = [crossing.ring_edge(ring_rst, node_init, ring_write, lam, m) for crossing in crossings]
+        events = {key: agreed(happened[key] for happened in seen) for key in seen[0]}
+        events.update({"reset": ring_rst == 1, "init": node_init == 1, "core_held": core_held})
+        if ring_rst is None:
             return events
 
         # Packet stage
-        hop = (pins.data >> 8) & 0xF
-        lam = pins.data & 0xFF
-        write = bool(pins.valid) and hop == 0
-        self.valid_out = int(bool(pins.valid) and hop != 0)
-        self.data_out = ((hop - 1) & 0xF) << 8 | lam
-
-        # Request and pending write
-        if self.ack_sync[1] is None:
-            raise ModelError("ring node samples the acknowledge of a core that has not been reset")
-        transfer_open = bool(self.req or self.ack_sync[1])
-        falls = bool(self.req and self.ack_sync[1])
-        if write and not transfer_open:
-            self.shadow = lam
-            self.req = 1
-            self.pending_flag = 0
-            events["write"] = True
-        elif write:
-            self.pending = lam
-            self.pending_flag = 1
-            events["pending"] = True
-        elif not transfer_open and self.pending_flag:
-            self.shadow = self.pending
-            self.req = 1
-            self.pending_flag = 0
-        if falls:
-            self.req = 0
-        self.ack_sync = [0 if rst_n == 0 else ack, self.ack_sync[0]]
+        self.defined = True
+        if ring_rst:
+            self.valid_out = 0
+            self.data_out = 0
+        else:
+            self.valid_out = int(bool(pins.valid) and hop != 0)
+            self.data_out = ((hop - 1) & 0xF) << 8 | lam
         return events
 
 
@@ -561,12 +673,15 @@ class Trace:
         self.core_events = []
         self.ring_pins = []
         self.ring_outputs = []
+        self.ring_events = []
+        self.crossings = []
 
 
 def simulate(stimulus, timeline, columns):
     """Play a stimulus on the exact timeline. The stimulus answers core_inputs, core_taken, clock and ring_inputs."""
     core = Core(columns)
     ring = RingNode()
+    crossings = resolve([Crossing()])
     trace = Trace(timeline)
     events = []
     for n in range(timeline.core_cycles):
@@ -583,30 +698,110 @@ def simulate(stimulus, timeline, columns):
     reset_changes = set()
     ring_edges = set()
     core_edges = set()
-    for time, kind, index in events:
-        if kind == 0:
-            trace.core_outputs.append(core.outputs())
-            previous = core_pins.rst_n
-            core_pins = stimulus.core_inputs(index, trace.core_outputs[-1])
-            if index == 0 or core_pins.rst_n != previous:
-                reset_changes.add(time)
-            trace.core_pins.append(core_pins)
-            trace.core_clock.append(stimulus.clock(index))
-            trace.core_events.append(None)
-        elif kind == 1:
-            core_edges.add(time)
-            happened = core.edge(core_pins, ring.req if ring.defined else None, ring.shadow)
-            trace.core_events[index] = happened
-            stimulus.core_taken(index, happened)
-        elif kind == 2:
-            trace.ring_outputs.append(ring.outputs())
-            ring_pins = stimulus.ring_inputs(index)
-            trace.ring_pins.append(ring_pins)
-        else:
-            ring_edges.add(time)
-            ack = core.ack if core.defined else None
-            ring.edge(ring_pins, ack, core_pins.rst_n)
+    try:
+        for time, kind, index in events:
+            if kind == 0:
+                trace.core_outputs.append(core.outputs())
+                previous = core_pins.rst_n
+                core_pins = stimulus.core_inputs(index, trace.core_outputs[-1])
+                if index == 0 or core_pins.rst_n != previous:
+                    reset_changes.add(time)
+                trace.core_pins.append(core_pins)
+                trace.core_clock.append(stimulus.clock(index))
+                trace.core_events.append(None)
+            elif kind == 1:
+                core_edges.add(time)
+                happened = core.edge(core_pins, crossings)
+                crossings = resolve(crossings)
+                trace.core_events[index] = happened
+                stimulus.core_taken(index, happened)
+            elif kind == 2:
+                trace.ring_outputs.append(ring.outputs())
+                ring_pins = stimulus.ring_inputs(index)
+                trace.ring_pins.append(ring_pins)
+            else:
+                ring_edges.add(time)
+                trace.ring_events.append(ring.edge(ring_pins, core_pins.rst_n, crossings, core.running()))
+                crossings = resolve(crossings)
+    except ModelError:
+        # A stimulus that breaks a reset rule is refused for that first
+        check_reset_rules(trace)
+        raise
+    check_reset_rules(trace)
     clash = ring_edges & (core_edges | reset_changes)
     if clash:
         raise ModelError(f"a ring edge coincides with a core edge or a reset change at {min(clash)} ps")
+    trace.crossings = crossings
     return trace
+
+
+# Reset rules of the interface
+CORE_RESET_EDGES = 4
+RING_RESET_EDGES = 2
+RING_RESET_AFTER_CORE = 3
+CORE_FALL_LEAD = 2
+CORE_RISE_LAG = 3
+
+
+def low_periods(levels):
+    """(fall, rise) of each low period of a pin from its (time, level) in every cycle. fall is None for a pin
+    low from power-up, and rise None for one still low at the end."""
+    periods = []
+    previous = 1
+    fall = None
+    for index, (time, level) in enumerate(levels):
+        if level == previous:
+            continue
+        if level == 0:
+            fall = None if index == 0 else time
+        else:
+            periods.append((fall, time))
+        previous = level
+    if previous == 0:
+        periods.append((fall, None))
+    return periods
+
+
+def check_reset_rules(trace):
+    timeline = trace.timeline
+    core = low_periods([(timeline.core_change(n), pins.rst_n) for n, pins in enumerate(trace.core_pins)])
+    ring = low_periods([(timeline.ring_change(m), pins.rst_ring_n) for m, pins in enumerate(trace.ring_pins)])
+    clk_edges = [timeline.core_edge(n) for n, running in enumerate(trace.core_clock) if running]
+    ring_edges = [timeline.ring_edge(m) for m in range(len(trace.ring_pins))]
+
+    def edges_within(edges, fall, rise):
+        return sum((fall is None or fall < edge) and edge < rise for edge in edges)
+
+    def span(fall, rise):
+        return f"low from {'power-up' if fall is None else f'{fall} ps'} to {rise} ps"
+
+    for fall, rise in core:
+        if rise is not None and edges_within(clk_edges, fall, rise) < CORE_RESET_EDGES:
+            raise ModelError(f"rst_n {span(fall, rise)} spans {edges_within(clk_edges, fall, rise)} clk edges, "
+                             f"fewer than {CORE_RESET_EDGES}")
+    for fall, rise in ring:
+        if rise is not None and edges_within(ring_edges, fall, rise) < RING_RESET_EDGES:
+            raise ModelError(f"rst_ring_n {span(fall, rise)} spans {edges_within(ring_edges, fall, rise)} ring "
+                             f"edges, fewer than {RING_RESET_EDGES}")
+        if fall is None:
+            continue
+        rises = [core_rise for _, core_rise in core if core_rise is not None and core_rise < fall]
+        if rises and fall - max(rises) < RING_RESET_AFTER_CORE * timeline.ring_period:
+            raise ModelError(f"rst_ring_n falls at {fall} ps, less than {RING_RESET_AFTER_CORE} ring cycles after "
+                             f"rst_n rose at {max(rises)} ps")
+
+    # Both pins low together: rst_n falls first and rises last
+    for core_fall, core_rise in core:
+        for ring_fall, ring_rise in ring:
+            if not ((core_fall is None or ring_rise is None or core_fall < ring_rise)
+                    and (ring_fall is None or core_rise is None or ring_fall < core_rise)):
+                continue
+            if ring_fall is not None or core_fall is not None:
+                lead = None if ring_fall is None else ring_fall - (core_fall or 0)
+                if lead is None or lead < CORE_FALL_LEAD * timeline.core_period:
+                    raise ModelError(f"rst_n {span(core_fall, core_rise)} does not fall {CORE_FALL_LEAD} clk "
+                                     f"cycles ahead of rst_ring_n {span(ring_fall, ring_rise)}")
+            if core_rise is not None and (ring_rise is None
+                                          or core_rise - ring_rise < CORE_RISE_LAG * timeline.ring_period):
+                raise ModelError(f"rst_n {span(core_fall, core_rise)} does not rise {CORE_RISE_LAG} ring cycles "
+                                 f"after rst_ring_n {span(ring_fall, ring_rise)}")

@@ -12,8 +12,11 @@ import bme_model as bme  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-RESET_RELEASE = 50
 RING_RESET_RELEASE = 3
+
+# Both resets are low from power-up, and rst_n rises three ring cycles after
+# rst_ring_n (62.8 ns against 31 ns)
+RESET_RELEASE = 70
 CORE_PERIOD = 889
 RING_PERIOD = 10000
 CORE_FIRST = 1000
@@ -489,6 +492,224 @@ class Designer:
         stimulus.send_block(last - 8, stimulus.block_hash(bucket, check), design["colocated"], design["block"])
 
 
+# Timing of the crossing groups
+
+def first_ring_offset(stimulus):
+    return 6000 + stimulus.seed % 97
+
+
+def planned_timeline(stimulus):
+    """The run's timeline before its ring offset is chosen, which moves the ring edges by a few ps at most."""
+    return bme.Timeline(0, CORE_PERIOD, CORE_FIRST, RING_PERIOD, first_ring_offset(stimulus))
+
+
+def ring_cycle_after(timeline, time):
+    return max(0, -(-(time + 1 - timeline.ring_first) // timeline.ring_period))
+
+
+def cycle_changing_from(timeline, time):
+    return -(-(time - timeline.core_change(0)) // timeline.core_period)
+
+
+def cycle_with_edge_from(timeline, time):
+    return -(-(time - timeline.core_first) // timeline.core_period)
+
+
+def core_state_at(trace, time):
+    """The core's crossing values at a time, as its first edge after it sees them."""
+    return next(events for cycle, events in enumerate(trace.core_events)
+                if events and trace.timeline.core_edge(cycle) > time)
+
+
+def request_at(trace, time):
+    """req as the ring node holds it between its edges."""
+    timeline = trace.timeline
+    return trace.ring_events[(time - timeline.ring_first) // timeline.ring_period + 1]["request"]
+
+
+def held_through_reset(trace, cycle):
+    """The core's request synchronizer or acknowledge is high at the first reset edge of a reset whose rst_n
+    falls in cycle."""
+    first = next(events for events in trace.core_events[cycle:] if events and events["reset"])
+    return bool(first["request_sync"] or first["ack"])
+
+
+def lambda_reset_sweep(stimulus, after, low_cycles, first_lambda, send):
+    """Core resets across a lambda transfer. A ring write to a closed transfer, then rst_n falling at one clk
+    cycle from 5 ns to 40 ns after the ring edge that took it, low for low_cycles, and a block from the first
+    cycle after the reset, after the result of the one before. The block carries the write when the core's
+    request synchronizer or acknowledge was high at its first reset edge, so always when rst_n fell while
+    req was high, and 16 when the core had already dropped its acknowledge. Returns the last block's last
+    beat."""
+    plan = planned_timeline(stimulus)
+    sweep = []
+    free = after
+    ready = after
+    for step in range(40):
+        delay = 5000 + step * CORE_PERIOD
+        ring_cycle = ring_cycle_after(plan, max(plan.core_edge(ready), plan.core_change(free) - delay))
+        lam = first_lambda + step
+        stimulus.ring_write(ring_cycle, lam)
+        low = cycle_changing_from(plan, plan.ring_edge(ring_cycle) + delay)
+        stimulus.rst_n[low] = 0
+        stimulus.rst_n[low + low_cycles] = 1
+        last = low + low_cycles + 2 + 8
+        send(last)
+        sweep.append(low)
+
+        def delay_of(ring_cycle=ring_cycle, low=low):
+            timeline = stimulus.trace.timeline
+            return timeline.core_change(low) - timeline.ring_edge(ring_cycle)
+
+        stimulus.expect(lambda ring_cycle=ring_cycle: stimulus.trace.ring_events[ring_cycle]["write"],
+                        f"write {lam} at ring cycle {ring_cycle} starts a transfer")
+        stimulus.expect(lambda delay_of=delay_of: 4500 <= delay_of() <= 41000,
+                        f"rst_n falls 5 ns to 40 ns after write {lam}")
+        stimulus.expect(lambda low=low: held_through_reset(stimulus.trace, low)
+                        or not request_at(stimulus.trace, stimulus.trace.timeline.core_change(low)),
+                        f"a reset falling while req is high finds request or acknowledge held, cycle {low}")
+        stimulus.expect_result(last, lambda fields, lam=lam, low=low: fields["lambda"] == (
+            lam if held_through_reset(stimulus.trace, low) else bme.LAMBDA_RESET),
+            f"write {lam} kept through a reset that finds request or acknowledge held, else 16")
+
+        # The transfer closes within five ring cycles after the reset, so the next write finds it closed
+        free = last + bme.LATENCY
+        ready = low + low_cycles + 70
+
+    def kept():
+        return [held_through_reset(stimulus.trace, low) for low in sweep]
+
+    stimulus.expect(lambda: kept()[0] and not kept()[-1] and kept() == sorted(kept(), reverse=True),
+                    f"{low_cycles}-cycle resets keep the write up to one delay and give 16 from there on")
+    return last
+
+
+def write_into_held_transfer(stimulus, after, send, lam_a, lam_b):
+    """Write A, then rst_n falling 15 ns later for 100 cycles, so that req falls while the core holds its
+    acknowledge of A through the reset, and write B while the node sees the core in reset. The held
+    acknowledge keeps the transfer open, so B waits: a block from the first cycle after the reset carries A,
+    a later one B. Returns the last block's last beat."""
+    plan = planned_timeline(stimulus)
+    ring_a = ring_cycle_after(plan, plan.core_edge(after))
+    ring_b = ring_a + 6
+    stimulus.ring_write(ring_a, lam_a)
+    stimulus.ring_write(ring_b, lam_b)
+    low = cycle_changing_from(plan, plan.ring_edge(ring_a) + 15000)
+    stimulus.rst_n[low] = 0
+    stimulus.rst_n[low + 100] = 1
+
+    def waits_on_acknowledge():
+        events = stimulus.trace.ring_events[ring_b]
+        return (events["core_held"], events["ack_sync"], events["request"], events["pending"]) == (1, 1, 0, True)
+    stimulus.expect(waits_on_acknowledge, f"write {lam_b} waits on the held acknowledge while the node sees the "
+                    "core in reset")
+    last = low + 100 + 2 + 8
+    send(last)
+    stimulus.expect_result(last, lambda fields: fields["lambda"] == lam_a,
+                           f"the first block after the reset carries {lam_a}")
+    last += 48
+    send(last)
+    stimulus.expect_result(last, lambda fields: fields["lambda"] == lam_b, f"then the waiting write {lam_b}")
+    return last
+
+
+def write_after_held_transfer(stimulus, after, send, lam_a, lam_b):
+    """Write A, then rst_n falling 5 ns later for 100 cycles, once the core has acknowledged A and before the
+    node has seen the acknowledge, so that req falls on the held acknowledge while the node sees the core in
+    reset. Write B at the second ring edge at which the node sees the core out of reset. The core's first
+    edge after the reset drops the acknowledge, the transfer has closed by then, and B starts at once. A
+    block right after B has crossed carries B, where a node that held req high until it saw the core out
+    of reset would still keep B waiting. Returns the block's last beat."""
+    plan = planned_timeline(stimulus)
+    ring_a = ring_cycle_after(plan, plan.core_edge(after))
+    stimulus.ring_write(ring_a, lam_a)
+    low = cycle_changing_from(plan, plan.ring_edge(ring_a) + 5000)
+    stimulus.rst_n[low] = 0
+    stimulus.rst_n[low + 100] = 1
+    ring_b = ring_cycle_after(plan, plan.core_change(low + 100)) + 3
+    stimulus.ring_write(ring_b, lam_b)
+    last = cycle_with_edge_from(plan, plan.ring_edge(ring_b)) + 4
+    send(last)
+
+    def events(edge):
+        return stimulus.trace.ring_events[edge]
+    stimulus.expect(lambda: events(ring_a)["write"], f"write A ({lam_a}) starts a transfer")
+    stimulus.expect(lambda: any(events(edge)["core_held"] == 1 and events(edge)["request"] == 1
+                                and events(edge)["ack_sync"] == 1 for edge in range(ring_a, ring_b)),
+                    f"req of A ({lam_a}) meets the acknowledge while the node sees the core in reset")
+    stimulus.expect(lambda: core_state_at(stimulus.trace, stimulus.trace.timeline.core_change(low))["ack"] == 1
+                    and held_through_reset(stimulus.trace, low), f"the acknowledge of A ({lam_a}) holds through the reset")
+    stimulus.expect(lambda: (events(ring_b - 2)["core_held"], events(ring_b - 1)["core_held"]) == (1, 0),
+                    f"write B ({lam_b}) at the second ring edge that sees the core out of reset")
+    stimulus.expect(lambda: events(ring_b)["write"], f"write B ({lam_b}) finds the transfer closed")
+    stimulus.expect(lambda: stimulus.trace.timeline.core_edge(last) < stimulus.trace.timeline.ring_edge(ring_b + 2),
+                    f"the block ends within two ring cycles of write B ({lam_b})")
+    stimulus.expect_result(last, lambda fields: fields["lambda"] == lam_b, f"the block carries B ({lam_b})")
+    return last
+
+
+SLOW_CYCLES = 45
+
+
+def ring_reset_with_slow_clock(stimulus, after, send, resets, phase, first_lambda, stopped=False):
+    """Ring resets alone while clk runs at one edge in SLOW_CYCLES (40 ns), or stops phase ps after a write
+    A. For each entry of resets, A, rst_ring_n low for two ring cycles from that many ring cycles after it,
+    a write B in the first ring cycle after the reset, and a block at the full clock once B has crossed. B
+    must wait until A's transfer closes and then reach the core. Returns the last block's last beat."""
+    plan = planned_timeline(stimulus)
+    orders = []
+
+    def lambda_at(cycle):
+        return core_state_at(stimulus.trace, stimulus.trace.timeline.core_edge(cycle) - 1)["lambda"]
+    for index, start in enumerate(resets):
+        ring_a = ring_cycle_after(plan, plan.core_edge(after) + 100000)
+        ring_b = ring_a + start + 4
+        lam_a, lam_b = first_lambda + 2 * index, first_lambda + 1 + 2 * index
+        stimulus.ring_write(ring_a, lam_a)
+        stimulus.rst_ring_n[ring_a + start] = 0
+        stimulus.rst_ring_n[ring_a + start + 2] = 1
+        stimulus.ring_write(ring_b, lam_b)
+        first = cycle_with_edge_from(plan, plan.ring_edge(ring_a) + phase)
+        resume = cycle_with_edge_from(plan, plan.ring_edge(ring_b) + (120000 if stopped else 340000))
+
+        # The clock slows down after the edge that clears the block result before
+        if stopped:
+            stimulus.clock_schedule[first] = 0
+        else:
+            stimulus.clock_schedule[after + 1] = 0
+            for pulse in range(first - SLOW_CYCLES * ((first - after - 2) // SLOW_CYCLES), resume, SLOW_CYCLES):
+                stimulus.clock_schedule[pulse] = 1
+                stimulus.clock_schedule[pulse + 1] = 0
+        stimulus.clock_schedule[resume] = 1
+
+        # Once clk runs again, a stopped core still has to drop its acknowledge before B can start
+        last = resume + (80 if stopped else 18)
+        send(last)
+        stimulus.expect(lambda ring_a=ring_a: stimulus.trace.ring_events[ring_a]["write"],
+                        f"write A ({lam_a}) starts a transfer")
+        stimulus.expect(lambda ring_b=ring_b: stimulus.trace.ring_events[ring_b]["pending"],
+                        f"write B ({lam_b}) waits for A's transfer")
+        stimulus.expect_result(last, lambda fields, lam_b=lam_b: fields["lambda"] == lam_b,
+                               f"write B ({lam_b}) after a ring reset reaches the core")
+        if stopped:
+            stimulus.expect(lambda first=first, lam_a=lam_a: lambda_at(first) == lam_a,
+                            f"the core has copied A ({lam_a}) when clk stops")
+        else:
+            stimulus.expect(lambda resume=resume, lam_b=lam_b: lambda_at(resume) == lam_b,
+                            f"B ({lam_b}) crosses while clk runs at one edge in {SLOW_CYCLES} cycles")
+
+        def seen_not_copied(reset_edge=ring_a + start + 2, lam_a=lam_a):
+            state = core_state_at(stimulus.trace, stimulus.trace.timeline.ring_edge(reset_edge))
+            return state["request_sync"] == 1 and state["lambda"] != lam_a
+
+        orders.append(seen_not_copied)
+        after = last + bme.LATENCY
+    if not stopped:
+        stimulus.expect(lambda: any(order() for order in orders),
+                        "a ring reset after the core has seen A's request and before it has copied A")
+    return last
+
+
 # Runs
 
 def case_workload(columns):
@@ -882,7 +1103,8 @@ def case_ring(columns):
 
 def case_core_reset(columns):
     stimulus = Stimulus("core_reset", 88, columns,
-                        "Core resets in mid-traffic with both loader buses valid, then a header in the first cycle after.")
+                        "Core resets in mid-traffic with both loader buses valid, then a header in the first cycle after, "
+                        "and four-cycle resets falling from 5 ns to 40 ns after a ring write.")
     stimulus.fill_window()
     stimulus.ring_write(5, 70)
     bucket = 0x0A5
@@ -938,13 +1160,17 @@ def case_core_reset(columns):
     stimulus.rst_n[last + 7] = 1
     last += 330
     send(last)
+
+    # four-cycle resets from 5 ns to 40 ns after a write
+    last = lambda_reset_sweep(stimulus, last + bme.LATENCY, 4, 100, send)
     stimulus.cycles = last + bme.LATENCY + 10
     return stimulus
 
 
 def case_ring_reset(columns):
     stimulus = Stimulus("ring_reset", 99, columns,
-                        "Ring resets in mid transfer and with packets in the stage, and packets in the first cycle after.")
+                        "Ring resets in mid transfer and with packets in the stage, and packets in the first cycle after, "
+                        "also with clk at one edge in 40 ns and with clk stopped.")
     stimulus.fill_window()
     bucket = stimulus.fresh_bucket()
     stimulus.insert(0, bucket, 0x9999, 60, 30)
@@ -992,22 +1218,78 @@ def case_ring_reset(columns):
     stimulus.ring_write((CORE_FIRST + (last + 5) * CORE_PERIOD) // RING_PERIOD, 64)
     last += 80
     send(last)
-    # a ring reset while the acknowledge is on its way back
+    # A ring reset while the acknowledge is on its way back. The write after the reset waits for the open
+    # transfer, so each write before it must find the one before closed.
     for lag in (2, 3, 4):
         ring_cycle = (CORE_FIRST + (last + 10) * CORE_PERIOD) // RING_PERIOD
         stimulus.ring_write(ring_cycle, 70 + lag)
         stimulus.rst_ring_n[ring_cycle + lag - 2] = 0
         stimulus.rst_ring_n[ring_cycle + lag + 1] = 1
         stimulus.ring_write(ring_cycle + lag + 3, 80 + lag)
-        last += 120
+        stimulus.expect(lambda ring_cycle=ring_cycle: stimulus.trace.ring_events[ring_cycle]["write"],
+                        f"write {70 + lag} starts a transfer")
+        last += 160
         send(last)
+
+    # Overlapping resets with the core's acknowledge held high, and clk stopped from the cycle in which rst_n
+    # rises. The held acknowledge keeps the transfer open after the node's reset, so write 91 in the first
+    # ring cycle after it waits, and 92 within three ring cycles of rst_n rising takes its place. They wait
+    # until the core has had its first edge after the reset, copied 16 and dropped the acknowledge.
+    plan = planned_timeline(stimulus)
+    ring_cycle = ring_cycle_after(plan, plan.core_edge(last + bme.LATENCY))
+    stimulus.ring_write(ring_cycle, 90)
+    core_low = cycle_changing_from(plan, plan.ring_edge(ring_cycle) + 12000)
+    stimulus.rst_n[core_low] = 0
+    stimulus.rst_ring_n[ring_cycle + 5] = 0
+    stimulus.rst_ring_n[ring_cycle + 8] = 1
+    seen_high = ring_cycle + 12
+    core_high = cycle_changing_from(plan, plan.ring_edge(seen_high) - 1100)
+    stimulus.rst_n[core_high] = 1
+    stimulus.clock_schedule[core_high] = 0
+    stimulus.insert(0, bucket, 0x9999, 60, 30, not_before=core_high)
+    stimulus.insert(1, bucket, 0x9999, 64, 33, not_before=core_high)
+    first_after = ring_cycle + 10
+    stimulus.ring_write(first_after, 91)
+    waiting = seen_high + 2
+    stimulus.ring_write(waiting, 92)
+    resume = cycle_with_edge_from(plan, plan.ring_edge(waiting) + 25000)
+    stimulus.clock_schedule[resume] = 1
+
+    def held_open(edge, held):
+        events = stimulus.trace.ring_events[edge]
+        return (events["ack_sync"], events["core_held"], events["request"], events["pending"]) == (1, held, 0, True)
+    stimulus.expect(lambda: stimulus.trace.ring_events[first_after - 1]["init"],
+                    "the node initializes up to the ring cycle before write 91")
+    stimulus.expect(lambda: held_open(first_after, 1), "write 91 waits for the acknowledge held through "
+                    "overlapping resets while the node sees the core in reset")
+    stimulus.expect(lambda: held_open(waiting, 0), "write 92 waits once the node sees the core out of reset")
+
+    def waits_while_stopped():
+        timeline = stimulus.trace.timeline
+        events = stimulus.trace.ring_events
+        stopped = range(waiting + 1, ring_cycle_after(timeline, timeline.core_edge(resume)))
+        return len(stopped) >= 2 and all((events[m]["request"], events[m]["ack_sync"]) == (0, 1) for m in stopped)
+    stimulus.expect(waits_while_stopped, "write 92 waits while clk is stopped")
+    last = resume + 12
+    send(last)
+    stimulus.expect_result(last, lambda fields: fields["lambda"] == bme.LAMBDA_RESET,
+                           "lambda 16 from the first edge after the reset until the waiting write crosses")
+    last += 48
+    send(last)
+    stimulus.expect_result(last, lambda fields: fields["lambda"] == 92, "then the newest waiting write")
+
+    # clk at 40 ns, then stopped, against the ring clock
+    last = ring_reset_with_slow_clock(stimulus, last + bme.LATENCY, send, (1, 3, 5, 7, 9, 11), 3000, 200)
+    last = ring_reset_with_slow_clock(stimulus, last + bme.LATENCY, send, (0, 2, 4), 8000, 220, stopped=True)
     stimulus.cycles = last + bme.LATENCY + 10
     return stimulus
 
 
 def case_long_reset(columns):
     stimulus = Stimulus("long_reset", 111, columns,
-                        "Two ring writes during a long core reset, and writes into an open transfer.")
+                        "Two ring writes during a long core reset, writes into an open transfer, twenty-cycle "
+                        "resets falling from 5 ns to 40 ns after a ring write, a write waiting for an "
+                        "acknowledge held through a core reset, and one just after that transfer closes.")
     stimulus.fill_window()
     bucket = stimulus.fresh_bucket()
     stimulus.insert(0, bucket, 0x2020, 80, 12)
@@ -1049,7 +1331,14 @@ def case_long_reset(columns):
     for _ in range(3):
         send(last)
         last += 48
-    stimulus.cycles = last + bme.LATENCY
+
+    # twenty-cycle resets from 5 ns to 40 ns after a write
+    last = lambda_reset_sweep(stimulus, last - 48 + bme.LATENCY, 20, 150, send)
+
+    # a write into a transfer held open through a core reset, and one just after it closes
+    last = write_into_held_transfer(stimulus, last + bme.LATENCY, send, 201, 202)
+    last = write_after_held_transfer(stimulus, last + bme.LATENCY, send, 203, 204)
+    stimulus.cycles = last + bme.LATENCY + 10
     return stimulus
 
 
@@ -1350,7 +1639,7 @@ def choose_ring_offset(stimulus, core_cycles):
     probe = bme.Timeline(core_cycles, CORE_PERIOD, CORE_FIRST, RING_PERIOD, 6000)
     busy = {probe.core_edge(n) for n in range(core_cycles) if stimulus.clock(n)}
     busy |= {probe.core_change(n) for n in stimulus.rst_n}
-    for offset in range(6000 + stimulus.seed % 97, 16000):
+    for offset in range(first_ring_offset(stimulus), 16000):
         timeline = bme.Timeline(core_cycles, CORE_PERIOD, CORE_FIRST, RING_PERIOD, offset)
         if all(timeline.ring_edge(m) not in busy for m in range(timeline.ring_cycles)):
             return timeline
@@ -1493,8 +1782,10 @@ def build(name, columns, out, dump_folder=None):
         raise bme.ModelError(f"{name}: {stimulus.cycles} core cycles, the limit is {CYCLE_LIMIT}")
     timeline = choose_ring_offset(stimulus, stimulus.cycles)
     trace = bme.simulate(stimulus, timeline, columns)
-    stimulus.results = {happened["result"].last: happened["result"].fields for happened in trace.core_events
-                        if happened and happened["result"]}
+    # Blocks count their edges, which lag the cycles wherever clk stops
+    cycle_of_edge = {happened["edge"]: cycle for cycle, happened in enumerate(trace.core_events) if happened}
+    stimulus.results = {cycle_of_edge[happened["result"].last]: happened["result"].fields
+                        for happened in trace.core_events if happened and happened["result"]}
     stimulus.trace = trace
     match_writes(stimulus, trace)
     for condition, text in stimulus.checks:

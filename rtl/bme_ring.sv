@@ -8,11 +8,10 @@
 // side alone. The core's acknowledge and request synchronizer have no reset,
 // and the acknowledge holds its value while the core is in reset, so the node
 // keeps the transfer open and the shadow still; the core takes the shadow
-// again at its first edge after a reset that found its request or its
-// acknowledge high. A ring reset alone drops the packet and the pending write
-// and lets the open transfer run to its end. The node's handshake is cleared,
-// and the shadow set to the reset lambda, only by a ring reset while the core
-// is also in reset.
+// again at its first edge after a reset that left its request or acknowledge
+// high. A ring reset alone drops the packet and the pending write and lets
+// the open transfer run to its end. Only a ring reset while the core is also
+// in reset clears the request and sets the shadow to the reset lambda.
 
 module bme_ring
   import bme_pkg::*;
@@ -69,7 +68,6 @@ module bme_ring
 
   // Request side
   logic       request;
-  logic       done;
   logic       pending_valid;
   logic [7:0] pending;
   logic [7:0] shadow;
@@ -79,35 +77,21 @@ module bme_ring
   logic       transfer_open;
   logic       start_write;
   logic       start_pending;
-  logic       request_taken;
 
-  // A ring reset clears the handshake only while the core is in reset too
+  // A ring reset clears the request only while the core is in reset too
   assign node_init = ring_rst && core_held;
 
-  // The transfer is open from the rising request until the node has seen the
-  // acknowledge fall after it. An acknowledge with no transfer behind it
-  // (only the power-up value of the core's flop) keeps the transfer closed
-  // while the core is in reset, so that writes in ring mode start at once.
-  assign transfer_open = request || done || (ack_sync && !core_held);
-
+  assign transfer_open = request || ack_sync;
   assign start_write = ring_write && !transfer_open;
   assign start_pending = !ring_rst && !ring_write && !transfer_open && pending_valid;
-
-  // The request falls on the acknowledge of a core that is out of reset
-  assign request_taken = request && ack_sync && !core_held;
 
   always_ff @(posedge ring_clk) begin
     if (node_init) begin
       request <= 1'b0;
-      done <= 1'b0;
     end else if (start_write || start_pending) begin
       request <= 1'b1;
-      done <= 1'b0;
-    end else if (request_taken) begin
+    end else if (ack_sync) begin
       request <= 1'b0;
-      done <= 1'b1;
-    end else if (done && !ack_sync) begin
-      done <= 1'b0;
     end
   end
 

@@ -53,7 +53,7 @@ reason = "request and acknowledge of the lambda transfer, each into a two-flop s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.shadow"]
-reason = "lambda shadow, written only while the transfer is closed or both domains are in reset, and copied by the core only while the transfer is open: when the synchronized request rises, or at the core's first edge after a reset that left its request or acknowledge high"
+reason = "lambda shadow, written only while the transfer is closed (request and synchronized acknowledge low) or by a ring reset while the core is in reset, and copied by the core only while the transfer is open: at its first edge with the synchronized request high, or at its first edge after a reset that left its request or acknowledge high"
 
 [[crossing]]
 scheme = "reset"
