@@ -96,10 +96,11 @@ if {[sta::unit_scale_abbreviation time] ne "p" || [sta::unit_scale_abbreviation 
 # Clocks, case analysis and exceptions of the mode
 # Only these lines of the SDC are read, because write_timing_model keeps them
 # and leaves out the port budgets, drivers, loads and derates. The forwarded
-# clock is measured here as the delay to its port.
+# clock is measured here as the delay to its port. The crossing's bound is a
+# variable of the mode, so its line is read too.
 set channel [open $sdc]
 foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*(create_clock|set_case_analysis|set_false_path|set_max_delay|set_min_delay|set_multicycle_path)\s} $line]} {
+  if {[regexp {^\s*(create_clock|set_case_analysis|set_false_path|set_max_delay|set_min_delay|set_multicycle_path|set crossing_delay)\s} $line]} {
     eval $line
   }
 }
