@@ -49,6 +49,23 @@ mutant-proofs:
 flag-proof:
 	cd tests/formal && sby -f -d $(CURDIR)/build/formal/mutants_flag mutants.sby flag
 
+# Lambda crossing of bme_ring on two free clocks with metastable first stages,
+# under the reset rules of the integration notes; the c01afee tasks run the
+# same checks on release 1.3's node and must fail
+CROSSING_TASKS = shadow copy write acknowledge \
+	shadow_core copy_core write_core acknowledge_core shadow_ring copy_ring write_ring acknowledge_ring \
+	shadow_both copy_both write_both acknowledge_both cover_core cover_ring cover_bring_up \
+	shadow_c01afee_core copy_c01afee_core write_c01afee_core acknowledge_c01afee_core \
+	shadow_c01afee_ring copy_c01afee_ring write_c01afee_ring acknowledge_c01afee_ring
+
+.PHONY: crossing-proof
+crossing-proof:
+	mkdir -p build/formal
+	git show c01afee:rtl/bme_ring.sv > build/formal/bme_ring_c01afee.sv
+	cd tests/formal && status=0; for task in $(CROSSING_TASKS); do \
+		sby -f -d $(CURDIR)/build/formal/crossing_$$task crossing.sby $$task || status=1; \
+	done; exit $$status
+
 # The bench reads tests/cases, so it waits for the regenerated cases
 ci-signoff: cases-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_RTL_THREADS) --out build/signoff/ci

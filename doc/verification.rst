@@ -55,12 +55,24 @@ Runs
        changes across a block's last beat
    * - ``core_reset``
      - core resets with blocks in flight and both buses valid; a header and a
-       window write in the first cycle after
+       window write in the first cycle after; a ring write followed by a
+       four-cycle core reset whose ``rst_n`` falls at each ``clk`` cycle from
+       5.0 to 39.7 ns after the ring edge, each followed by a block (40
+       blocks: the write while ``req`` is high or the core still holds its
+       acknowledge, 28 of them, lambda 16 for the 12 later ones)
    * - ``ring_reset``
      - ring resets with packets in the stage, with a transfer open and with a
-       write pending; a packet in the first cycle after
+       write pending; a packet in the first cycle after; overlapping resets
+       with the acknowledge held high; ring resets alone placed 1 to 11 ring
+       cycles after write A, with ``clk`` gated to one edge in 45 cycles
+       (40 ns) and with ``clk`` stopped after the core copied A, and write B
+       on the first ring cycle after each reset, which the next block must
+       use
    * - ``long_reset``
-     - two ring writes during a 250-cycle core reset
+     - two ring writes during a 250-cycle core reset; the sweep of
+       ``core_reset`` with 20-cycle resets (40 blocks); a write that waits on
+       an acknowledge held through a 100-cycle core reset; a write at the
+       second ring edge at which the node sees the core out of reset
    * - ``cold_start``
      - lambda written in ring mode before ``clk`` has ever run, ``rst_n`` low
        for exactly four cycles, then a block that must use it
@@ -92,10 +104,27 @@ Runs
        result, each block's flag, and the first reset edge. In all, 77
        results, 56 of them flagged
 
-tests/test_model.py holds fourteen hand-worked checks of the model (costs,
-ties, code lengths, table timing, the window-change flag) and is seen to fail
-when the tie rule or the insert timing of the model is broken. The three
-checks of the flag have not yet been seen to fail on a broken model.
+tests/test_model.py holds 37 hand-worked checks of the model (costs, ties,
+code lengths, table timing, the window-change flag, the lambda crossing
+through each reset and the reset order rules) and is seen to fail when the
+tie rule or the insert timing of the model is broken. The three checks of
+the flag have not yet been seen to fail on a broken model.
+
+The model follows the lambda crossing edge by edge. The core's acknowledge
+has no reset, so its power-up value is unknown: the model then runs both
+values side by side until they reach the same state, and stops with an
+error if a block's lambda differs between them. It also stops on a copy of
+a shadow that changed since the core's previous edge, and on a timeline that
+breaks the reset order rules of the integration notes (section Resets).
+
+The crossing groups of ``core_reset``, ``long_reset`` and ``ring_reset``
+were run on a scratch copy with release 1.3's ``bme_ring`` (commit c01afee)
+and the new cases: ``core_reset`` fails with 6 mismatches (lambda 16 where
+the write is expected, for resets falling 24.6 to 29.0 ns after it),
+``long_reset`` stops at 10 mismatches in its sweep, and ``ring_reset`` fails
+with 8 (the overlapping group, and the old node keeping A where B is
+expected in every slow-clock and stopped-clock group). The other nine runs
+pass there.
 
 ``signoff run signoff/bme.toml --only lock,design,bench -j 4`` on the working
 tree after commit b929fd9, with the regenerated ``window_race``: lock, design
@@ -114,13 +143,16 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/bme.toml --only lock,design,bench,coverage,mutants``
-at commit b929fd9, which added the window-change flag: lock, design and bench
-pass. The runs cover 100% of the lines (546 of 546) and 99.471% of the
-branches (188 of 189; the one not covered is the ``else`` at line 115 of
-bme_hash_table.sv). 28 of 30 mutants over all modules are caught (93.333%,
-with one more set aside by the tool's rule), and 20 of 20 in control logic
-(100%). The two survivors, 4 and 7 in the tool's report, are the same as at
-commit e19faae:
+on the cases of commit ac492a3, which repaired the lambda crossing: lock,
+design and bench pass. The runs cover 100% of the lines (552 of 552) and
+99.48% of the branches (193 of 194; the one not covered is the ``else`` at
+line 115 of bme_hash_table.sv). 28 of 30 mutants over all modules are
+caught, and 20 of 20 in control logic, one of them proved equivalent. The
+three drawn in the crossing are caught. Five mutants of the crossing made
+by hand were run on the bench as well; the one that survived the first
+cases (the request falling only once the node sees the core out of reset)
+is caught by the last group of ``long_reset``. The two survivors are the
+same as at commit e19faae:
 
 * ``u_cost.row_best_valid`` stuck at 1. The held row minimum is then
   compared with the phase winner in every cycle, and row 0's is loaded in
@@ -227,6 +259,26 @@ The proofs leave these out:
 * Undefined values, such as an index past the end of an array, read as 0 in
   both designs.
 * The netlists. The proofs compare RTL with RTL.
+
+Crossing proof
+~~~~~~~~~~~~~~
+
+tests/formal/crossing.sby (``make crossing-proof``) proves ``bme_ring`` alone
+on two free clocks under one global clock, with power-up values free and a
+first synchronizer stage that may keep its old value when its input has just
+changed (tests/formal/crossing_sync.sv stands in for ``bme_sync`` and
+``bme_reset_sync``). The reset order rules of the integration notes (section
+Resets) are its assumptions. It checks four properties: no core copy reads a
+shadow that changed since the core's previous edge; the shadow changes only
+while the core is in reset or the handshake is idle; after 26 quiet rounds of
+both clocks lambda equals the newest write that no reset dropped; and a
+request falls only after the core has copied its transfer. Each is proved by
+PDR, unbounded, from power-up (with both resets), from rest with both
+resets, and from rest with either reset alone. The longest, the newest-write
+property from power-up, took 1,134 s on one thread. The same checks on
+release 1.3's node (commit c01afee) fail, as the tasks marked ``bad`` expect,
+in 1 to 16 s. These runs were made on a copy of rtl/bme_ring.sv of commit
+ac492a3 with the same content, before the tasks were pointed at rtl/.
 
 Netlist against RTL
 -------------------

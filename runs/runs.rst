@@ -377,3 +377,21 @@ the fast corner. A dash is a figure the run did not reach.
      - \-
      - 0 (router)
      - \-
+   * - crossing_trial (runs/release_14.rst)
+     - f28686f, ``make signoff``, clean clone, eight threads, cases of 1.3
+     - GDS, timing ECO and whole sign-off run: SIGNOFF FAIL (bench, gatesim, coverage and mutants on the old cases; ``shift`` setup)
+     - -7166.1 (sign-off, shift SS, scan_en to the ring flops under the 889 ps crossing bound); +32.9 (func SS)
+     - \-
+     - +4.86 (sign-off, FF)
+     - 0
+     - 0 (sign-off routing and DRC)
+     - ``cell_area_um2`` 8,029.9; 61.86 mW; with the shift fix on its database, shift setup +1.94 ns
+   * - release_14 (runs/release_14.rst), release 1.4
+     - ac492a3, ``make record``, clean clone, eight threads
+     - GDS, timing ECO and whole sign-off run: SIGNOFF PASS; our Liberty check failed on the new SDC variable, passed after commit 4d42906
+     - +18.7 (sign-off, func SS)
+     - 0
+     - +4.06 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing and DRC)
+     - ``cell_area_um2`` 8,217.3; 1,762 hold cells; 62.18 mW; shift setup +2.43 ns

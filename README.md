@@ -9,216 +9,143 @@ beat. Result bit 127 flags a block whose window was written between its
 pairing and refinement reads. It is hardened as one flat ASAP7 macro at
 1.125 GHz with eight SRAMs, and the chip stacks eight copies vertically.
 
-![the metal-only patch of release 1.3](runs/release_13_patch.png)
 
-Run `release_13`: release 1.2's layout with the SRAMs (orange), the function
-cells (grey) and the unused spares (magenta), and the 21 spare cells that
-release 1.3 uses (red, each in a red frame) with the 50 nets that its patch
-rerouted (black). The routed layout is in runs/release_13_route.png.
+The lambda crossing from the configuration ring keeps every write through a
+reset of either clock domain alone.
+
+![release 1.4, routed](runs/release_14_route.png)
+
+Run `release_14`: the routed block, 250.56 x 125.28 um, with the eight SRAMs.
 
 ## Targets and results
 
-Version 1.3, signed off. Release 1.3 adds the window-change flag
-(specification, section Window-change flag) to release 1.2's layout in metal
-alone: release 1.2's routed database from base/ is patched with spare cells
-and rerouted, and no cell is added, removed, moved or resized. Every figure
-below comes from run `release_13` (runs/release_13.rst): `make record`, which
-is `make signoff` with the run writing runs/signoff.csv, from an empty build
-folder in a clean clone of commit 9cacfed, on eight threads. Sign-off gave
-SIGNOFF PASS at `bme` (28 checks passed, 6 had nothing to judge, `lock`
-among them, since the clone's folder has no locked copies beside it), with
-`frozen` passing, and every check of ours passed. The release commit adds to
-9cacfed only run records, pictures and documents; `make signoff` runs the same
-files. Every timing and power figure rests on the SRAMs' typical-only view,
-so all are estimates. `bme` is the only level, so its flat timing is its own
-timing.
+Version 1.4, signed off. Release 1.4 repairs the lambda crossing (a core
+reset during an open transfer lost the write, and a ring reset alone could
+lose one with `clk` slower than the ring clock), times `scan_en` in the
+`shift` mode, and corrects three statements of the documents. It is a new
+build from RTL. Every figure below comes from run `release_14`
+(runs/release_14.rst): `make record`, which is `make signoff` with the run
+writing runs/signoff.csv, from an empty build folder in a clean clone of
+commit ac492a3, on eight threads. Sign-off gave SIGNOFF PASS at `bme` (27
+checks passed, 7 had nothing to judge, `lock` among them, since the clone's
+folder has no locked copies beside it). Every check of ours passed but one,
+the Liberty check, which could not read the new crossing bound of the
+constraints; with the one-line fix of commit 4d42906 (below) it passed on the
+same views in the same clone. Every timing and power figure rests on the
+SRAMs' typical-only view, so all are estimates. `bme` is the only level, so
+its flat timing is its own timing.
 
-| target | limit | measured (release_13) |
+| target | limit | measured (release_14) |
 |---|---|---|
-| sign-off | SIGNOFF PASS with `frozen` passing | PASS, 28 passed; `frozen` 12 of 12 items: cells added 0, removed 0, resized 0, moved 0; 50 nets rerouted |
-| metal only | no base-layer change; V7, M8, V8 and M9 as they were | `frozen` base_layers, placement, clock tree (2 spare flops excepted), V7, M8, V8, M9: 0 changes |
-| function | bit 127 set by a pixel write at `L + 17` to `L + 21` | bench: 12 runs pass (window_race 77 results, 56 flagged); equiv 8,447 of 8,447 registers and 145 of 145 outputs against the resynthesised RTL; rtl 8,511 of 8,511 next states; gatesim passes |
-| setup, every mode, SS TT FF | at least 0 at 889 ps | +38.3 ps worst (func, SS); the patch's own paths +252.1 ps at SS on the flow's parasitics |
-| hold, every mode, SS TT FF | at least 0 | +3.11 ps worst (func and shift, FF, scan_in[8] to u_refine.lane[227], as in 1.2); the patch's own paths +32.4 ps at FF on the flow's parasitics |
-| power | below 62.4 mW at TT | 61.87 mW with the workload's activity |
-| clock insertion, SS (our check) | at most 350 ps | 300.7 ps, routed and extracted |
-| clock skew, SS (our check) | at most 80 ps | 75.1 ps (41.1 ps between late arrivals) |
-| clock skew, port skew, clock slew (sign-off) | sign-off's bars | 37.9 ps, 20.3 ps (limit 44.45), 37.4 ps (limit 60) |
-| slew and capacitance (sign-off) | Liberty limits (320 ps, 23.04 fF) | 313.1 ps at FF, 305.6 ps at SS; 18.68 fF |
-| static IR drop, copies 0, 2, 4, 6 (sign-off `bme`) | at most 2% per rail | 1.10% on VDD, 1.47% on VSS |
-| static IR drop, copies 1, 3, 5, 7 (sign-off `bme_odd`, copy 3's bumps) | at most 2% per rail | 0.96% on VDD, 1.79% on VSS |
-| SLVT share | at most 25% of cells | 15.38% |
-| function's cell area | unchanged from 1.2 (7,935.7 um2) | no cell added, removed or resized; the 21 used spares (2.3 um2) now count as function cells (spare check: 7,938.0 um2 function, 104.6 um2 spares, 1.32%) |
-| spare cells (our spare check) | every unused spare tied, open and in place; 25 um reach of the clusters as placed | passes every item; after the patch 41 of 47 clusters are complete, and 2,591 function cells lie beyond 25 um of one (farthest 60.72 um), reported |
-| latency, interval | 60 cycles, 48 cycles | 60 and 48 in every run, spread 0 |
-| outline | 2:1, as released | 250.56 x 125.28 um, die and core as in 1.2, 55.29% |
-| ring pins, stack | south and north twins within one track | 0 um, 14 pairs; eight-copy stack passes at every hop, SS and FF |
-| scan | 16 chains unchanged, shift check | every chain's clock, length, inversion and end flops equal to 1.2's; every chain shifts; both used spare flops off the chains |
-| Liberty models, late and early | each arc within 10 ps | within 5.31 ps at SS, TT and FF, with the new arcs to `res_data[127]` |
-| DRC, LVS | no error | DRC clean; LVS passes, with metal traced to the cells' pins, since the kit has no LVS deck |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20; the two survivors proved equal at the ports |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches |
-| patch twice from base/ | the same database | the same bytes for the patch tables, the synthesised netlist, 6_1_fill.odb, 6_final.odb and 6_final.v (run patch_repeat_13); SPEF and GDS differ only in their date stamps |
+| sign-off | SIGNOFF PASS | PASS, 27 passed |
+| function | bench against the model | 12 runs pass, with the new crossing groups in core_reset, long_reset and ring_reset; gatesim passes from three random starts and all ones; equiv 8,450 of 8,450 registers and 145 of 145 outputs; rtl 8,514 of 8,514 next states |
+| lambda crossing (formal, our proof) | no lost write, no copy of a changing shadow | four properties proved unbounded from power-up, with both resets and with either alone (doc/verification.rst) |
+| setup, every mode, SS TT FF | at least 0 at 889 ps | +18.7 ps worst (func, SS, blk_valid to a clock gate's enable) |
+| hold, every mode, SS TT FF | at least 0 | +4.06 ps worst (func and shift, FF) |
+| `scan_en` in `shift` | 4 ns budget against each clock, 10 ns | setup +2.43 ns worst at SS (scan_en to a scan flop's SE); hold met, not the worst path |
+| power | below 62.4 mW at TT | 62.18 mW with the workload's activity |
+| clock insertion, SS (our check) | at most 350 ps | 297.8 ps, routed and extracted |
+| clock skew, SS (our check) | at most 80 ps | 78.6 ps (45.3 ps between late arrivals) |
+| clock skew, port skew, clock slew (sign-off) | sign-off's bars | 40.7 ps, 26.5 ps (limit 44.45), 39.9 ps (limit 60) |
+| slew and capacitance (sign-off) | Liberty limits (320 ps, 23.04 fF) | 255.6 ps at SS; 16.96 fF |
+| static IR drop, copies 0, 2, 4, 6 (sign-off `bme`) | at most 2% per rail | 1.10% on VDD, 1.45% on VSS |
+| static IR drop, copies 1, 3, 5, 7 (sign-off `bme_odd`) | at most 2% per rail | 0.96% on VDD, 1.80% on VSS |
+| SLVT share | at most 25% of cells | 11.44% |
+| spare cells (our spare check) | every item | passes: 47 of 47 clusters complete, 106.9 um2 (1.32%), every function cell within 25 um (farthest 23.81 um) |
+| latency, interval | 60 cycles, 48 cycles | 60 and 48 in every run |
+| ring pins, stack | south and north twins within one track | 0 um; eight-copy stack passes at every hop, SS and FF |
+| scan | 16 chains, shift check | every chain shifts; chain 15 has 37 flops; 1,762 hold buffers |
+| Liberty models, late and early | each arc within 10 ps | passes at SS, TT and FF (worst input setup +4.94 ps at SS), after the fix |
+| DRC, LVS | no error | DRC clean; LVS passes, with metal traced to the cells' pins |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 |
+| coverage | 90% of lines and branches | 100% of lines, 99.48% of branches |
 
-## Release 1.3 against release 1.2
+## Release 1.4 against release 1.3
 
-| figure | release_12b (1.2) | release_13 (1.3) |
+| figure | release_13 (1.3) | release_14 (1.4) |
 |---|---|---|
-| commit | b85a82a | 9cacfed |
-| built from | RTL, `make record` | base/ (release_12b's database) and the patch, `make record` |
-| result bit 127 | reserved, tied low by a tie cell | window-change flag |
-| sign-off | PASS, 28 passed | PASS, 28 passed, `frozen` among them |
-| cells added, removed, resized, moved | \- | 0, 0, 0, 0 |
-| spares used | 0 of 940 | 21 of 940, in 6 clusters |
-| complete spare clusters | 47 of 47 | 41 of 47 |
-| `cell_area_um2` | 8,042.6 | 8,042.6 |
-| `power_mw` at TT | 61.867 | 61.872 |
-| setup worst, SS | +38.27 ps | +38.30 ps |
-| hold worst, FF | +3.115 ps | +3.112 ps |
-| clock insertion and skew (our check, SS) | 300.7 ps, 75.3 ps | 300.7 ps, 75.1 ps |
-| IR drop, copy 0's bumps (VDD, VSS) | 1.10%, 1.47% | 1.10%, 1.47% |
-| IR drop, copy 3's bumps (VDD, VSS) | 0.96%, 1.79% | 0.96%, 1.79% |
-| register next states proved (equiv) | 8,445 | 8,447 |
-| detailed route | 28 min over the whole die | 12 min 16 s over the whole die for 29 nets, 122, 12, 5 and 0 markers |
+| commit | 9cacfed | ac492a3 |
+| built from | base/ and the metal-only patch | RTL |
+| setup worst, SS | +38.3 ps | +18.7 ps |
+| hold worst, FF | +3.11 ps | +4.06 ps |
+| `shift` setup | `scan_en` held at 1 | +2.43 ns with `scan_en` timed |
+| `power_mw` at TT | 61.87 | 62.18 |
+| `cell_area_um2` | 8,042.6 | 8,217.3 |
+| clock insertion and skew (our check, SS) | 300.7 ps, 75.1 ps | 297.8 ps, 78.6 ps |
+| IR drop, copy 0's and copy 3's bumps (worst rail) | 1.47%, 1.79% | 1.45%, 1.80% |
+| registers proved (equiv) | 8,447 | 8,450 |
 
-The worst hold path of 1.2, the scan input link from scan_in[8] to
-u_refine.lane[227], is the block's worst in 1.3 too, at +3.112 ps against
-+3.115 ps, 0.003 ps less. None of its nets was rerouted; where the
-difference enters was not traced.
+## The lambda crossing
 
-## The patch
+The node keeps the shadow still while a transfer is open, and the core's
+acknowledge and request synchronizer have no reset: the acknowledge holds
+while the core is in reset, and the core takes the shadow again at its first
+edge after a reset that left its request or acknowledge high. A ring reset
+alone drops the packet in the stage and the pending write and lets the open
+transfer finish, at any clock ratio. A ring reset clears the request and
+sets the shadow to 16 only while the node, through a synchronizer of its own
+on `rst_n`, sees the core in reset. The integration notes (section Resets)
+give the order that resets of both domains must keep. The specification
+(section Clocks and resets) and the interface description (section Resets)
+give the outcomes.
 
-`make patch` (integration notes, section Spare cells and metal-only changes)
-takes the cone of every register that the resynthesised netlist has and the
-base lacks, or whose next state changed, expresses it on nets that the base
-already carries, maps it on the spare masters and gives each cell a free
-spare. Release 1.3 adds two registers, `u_ctrl.window_change` and
-`u_cost.res_data[127]`, changes no other register, and changes one output,
-`res_data[127]`. Eleven cells of the new netlist form the cone; fifteen base
-nets are reused (the slot decode of both counters among them, five of them
-inverted). Mapped on the spare masters it takes 18 gates, and with the two
-flops and a port buffer the patch uses 21 spares:
+## The metal-only patch of release 1.3
 
-| cluster | cells used |
-|---|---|
-| spare_c17 | AOI21x1 |
-| spare_c18 | 2 INVx2, 3 NAND2x1, 2 NOR2x1, AOI21x1, OAI21x1 (the slot decode) |
-| spare_c19 | AOI21x1 |
-| spare_c26 | 2 INVx2, NOR2x1, AOI21x1, SDFHx1 (`u_ctrl.window_change`, clocked from clk_leaf_465_out) |
-| spare_c38 | 2 INVx2, NOR2x1, SDFHx1 (`res_data[127]`, clocked from clk_leaf_309_out under the result register's clock gate) |
-| spare_c46 | BUFx2 (the port's driver) |
-
-By type: 6 INVx2, 3 NAND2x1, 4 NOR2x1, 4 AOI21x1, 1 OAI21x1, 1 BUFx2 and
-2 SDFHx1. The tie cell that held `res_data[127]` low lets go of the port and
-keeps a net of its own with no load. 29 signal nets lost their wires and were
-routed again with the 20 new ones (`frozen` counts 50 rerouted nets, the
-released tie's stub among them). Their wire went from 301.1 um to 901.1 um,
-599.9 um added; the longest new net is 77.8 um (patch_n15, from spare_c19's
-AOI21, the end of the slot decode, to spare_c26's AOI21 beside the flag's
-flop). The patch's tables are in the run's
-build/flow/results/asap7/bme/patch/patch/ (used_spares.tsv, connections.tsv,
-ties_released.tsv, nets_rerouted.tsv); `make -f flow/flow.mk patch-bad`
-sees the assignment fail when no OAI21 spare is left within 60 um.
-
-## Base database for metal-only changes
-
-base/ holds release 1.2's signed database and stays release 1.2's: release
-1.3 is rebuilt from it and the patch by `make signoff` and is not archived.
-base/ was written by `make base-archive BASE_RUN=release_12b` in the release
-clone of commit b85a82a. `make base-unpack` unpacks it into build/base and
-checks every file against base/files.sha256 (the archives against
-base/archive.sha256); base/MANIFEST gives each file's size and sum. Because
-every 1.3 build starts from these files, two builds of 1.3 do not depend on
-the tool's varying detailed route of a whole block (below).
-
-| file | what it is | size | compressed |
-|---|---|---|---|
-| 6_final.odb | the timing ECO's routed, filled database, as signed off | 105.9 MB | 11.5 MB |
-| 6_final.sdc | the flow's SDC of that database | 0.22 MB | 3.8 kB |
-| 6_final.v | its netlist | 6.5 MB | 0.44 MB |
-| 6_final.spef | the flow's extracted parasitics | 82.8 MB | 17.4 MB |
-
-A build of 1.3 from its RTL (`make -f flow/flow.mk eco`, which CI runs
-through global placement) is a respin with new base layers: its placement,
-clock tree and routing are its own, and it is not the released layout.
+Release 1.3 was release 1.2's layout with the window-change flag made in
+metal alone. Its flow (`make patch` and its checks in flow/flow.mk and
+scripts/checks.mk, flow/scripts/patch_*.tcl and patch_*.py) stays in the
+tree, outside `make signoff` and CI; it ran for release 1.3 at commit
+9cacfed (record runs/release_13.rst). base/ still holds release 1.2's
+database, which that flow reads; release 1.4 does not use it.
 
 ## What is closed and what is open
 
 Closed: the specification and interface description (doc/), the bit-exact
-reference model with the window-change flag, the RTL at five SAD columns, the
-self-checking bench with twelve runs that all pass against the model,
-coverage and mutants with formal proofs of the two survivors and of the
-flag's schedule (runs/mutant_proofs.rst, doc/verification.rst), the
-constraints of the three modes, full scan with its shift check on the final
-netlist, the flow from a clean checkout to a routed GDS, the designed clock
-tree, the power grid with both bump phases of the stack, the hold repair by
-class, the timing ECO with its reroute, the spare clusters and their check,
-the archived base database, the metal-only patch from base/ with its own
-checks, the hand-off views and the eight-copy stack checks, and these checks
-of ours: clock check, four-state reset, SLVT share, outline, ring pins,
-stack, Liberty models, spare check, open check, scan chains against the base
-and scan shift. Release 1.3 (run release_13) passes sign-off with `frozen`
-and meets every bar that release 1.2 met. The flag change was reviewed in
-full by one reviewer who had no part in it: no serious fault, seven minor
-ones, all fixed or covered (doc/design_review.rst).
+reference model, the RTL, the self-checking bench with twelve runs that all
+pass against the model, coverage and mutants, formal proofs of the two
+surviving mutants, of the flag's schedule and of the lambda crossing, the
+constraints of the three modes with `scan_en` timed in `shift`, full scan
+with its shift check, the flow from a clean checkout to a routed GDS with its
+timing ECO, the clock tree, the power grid with both bump phases, the spare
+clusters and their check, the hand-off views, the eight-copy stack checks,
+and our checks (clock, four-state reset, SLVT share, outline, ring pins,
+stack, Liberty models, spare check, open check, scan shift). Release 1.4
+(run release_14) passes sign-off.
 
 Open:
 
+- The Liberty check failed in run release_14 as committed at ac492a3: the
+  script reads only the constraint lines of the views' SDC and could not
+  read the new variable of the crossing bound. Commit 4d42906 reads that
+  line too; the check then passed on the run's own views. No other file of
+  the build changed.
 - Two clean builds of one commit from RTL do not give the same routed
-  database: the tool's repair_design connects the buffers it inserts at the
-  tree step in an order that varies between builds, and the detailed routes
-  then differ (runs/repeat_build.rst). The cause is the tool's. Release 1.3
-  does not meet it, since every 1.3 build starts from base/: the patch run
-  twice from base/ gave the same databases byte for byte (run
-  patch_repeat_13). `make patch-repeat` still exits with a failure, because
-  the SPEF's date line differs between the two runs.
-- The flag's bench cases are groups of the run window_race rather than a
-  run of their own, because sign-off allows at most twelve bench runs and
-  a thirteenth failed its design check.
+  database (runs/repeat_build.rst); the cause is the tool's.
 
-Weaknesses found and not fixed: after the patch six clusters are incomplete
-and 2,591 function cells lie more than 25 um from a complete one (farthest
-60.72 um), so a second metal-only change has less to work with near the
-decode and the result register; with the pixel bus always valid at the full
-block rate every result is flagged (workload: 140 of 140), which the
-integration notes tell mode decision; patch_cone.py finds reusable nets and
-changed registers by simulating both netlists on 4,096 random words, so a
-change that shows only on rarer inputs would be missed there and caught only
-by sign-off's equiv check; the 39 um clock stub of `res_data[127]`'s flop
-(from clk_leaf_309_out) is the patch's longest clock wire; the worst hold
-slack (+3.11 ps at FF) is still the scan input link that global route
-estimated 13.2 ps too well in 1.2 (run hold_gap_12b), and no base-layer fix
-can reach it now; the skew of our clock check (75.1 ps) is close to its 80 ps
-limit; the worst slew at FF is 313.1 ps against 320.
+Weaknesses found and not fixed: a ring reset must begin at least three ring
+cycles after `rst_n` rose, and overlapping resets must keep the bring-up
+order, since the node sees `rst_n` two or three ring edges late; at
+power-up, if `clk` starts less than three ring cycles before `rst_n` rises,
+a ring write in that time can change the shadow as the core copies it on an
+acknowledge loaded before its reset acted (the model refuses such a
+timeline; the core copies the shadow again two edges later, before any
+block uses lambda); a ring-mode write waits up to four ring cycles after
+the reset when the acknowledge flop came up high; the skew of our clock
+check (78.6 ps) is close to its 80 ps limit, and power (62.18 mW) close to
+62.4 mW; the worst hold slack is +4.06 ps; with the pixel bus always valid
+every result is flagged (workload: 140 of 140).
 
 ## Building and signing off
 
-`make signoff` builds release 1.3 from a clean checkout: it unpacks base/
-and checks its sums (`make base-unpack`), synthesises the RTL with the
-flow's settings (`make synth`), makes the patch on the base database and
-reroutes it (`make patch`, which also runs the stock report and GDS steps in
-the patch variant), writes the hand-off views (`make views`, in
-build/views), runs our checks (`make checks`, the stack checks among them;
-`eco-check`, the open check of the patched database; `scan-chains-base`,
-which traces the chains on base and patch and compares them;
-`scan-check`; `liberty-check`; sign-off's ir check with the odd copies'
-bumps, `ir-odd`, whose configuration signoff/bme_odd.toml is written by
-scripts/power_sources.py from signoff/bme.toml; and `patch-timing`, the
-setup and hold of the patch's own paths), and then the whole `signoff run
-signoff/bme.toml`. The hold cells by class (`hold-classes`) need the tree
-database of a build from RTL and are no longer part of it; the patch adds no
-hold cell, so 1.2's count (1,790) stands. In run release_13 synthesis took
-2 minutes, the patch tables under 1, the patch's reroute 15 (12 of them its
-detailed route over the whole die, at up to 23.0 GB), report and GDS 4, and
-the views, checks and sign-off runs 31 minutes more: 53 minutes in all
-(release_12b took 1 h 44 min from RTL).
-`make record` is the same with the run writing its figures to
-runs/signoff.csv. `make patch-repeat` runs the patch a second time from
-base/ in a work folder of its own and compares the two.
-
-The flow from RTL stays runnable: `make -f flow/flow.mk eco` builds the
-block from synthesis through the timing ECO, as release 1.2 did, and CI runs
-it through global placement.
+`make signoff` builds the block from a clean checkout: synthesis through the
+timing ECO (`make eco`), the hand-off views (`make views`), our checks
+(`make checks`, `eco-check`, `scan-check`, `liberty-check`, `hold-classes`
+and `ir-odd`, whose configuration signoff/bme_odd.toml is written by
+scripts/power_sources.py from signoff/bme.toml), and then the whole
+`signoff run signoff/bme.toml`. Run release_14 took 1 h 35 min on eight
+threads, with detailed routing 25 min. `make record` is the same with the
+run writing its figures to runs/signoff.csv. `make crossing-proof` runs the
+crossing proof (about 30 minutes on one thread a task).
 
 ## Tools
 
