@@ -435,7 +435,13 @@ clears the request and sets the shadow to 16. So a ring reset must begin at
 least three ring cycles after ``rst_n`` last rose, and when both resets are
 low together, as at bring-up, ``rst_n`` must fall at least two ``clk`` cycles
 before ``rst_ring_n`` (or both be low from power-up) and stay low until at
-least three ring cycles after ``rst_ring_n`` rises.
+least three ring cycles after ``rst_ring_n`` rises. The crossing proof
+(doc/verification.rst) also needs three more rules, which bring-up keeps:
+a core reset begins at least one ring edge after ``rst_ring_n`` last rose;
+while both pins are low, ``rst_ring_n`` rises only after a ring edge that
+follows the third ``clk`` edge with ``rst_n`` low; and ``rst_n`` rises only
+after three ``clk`` edges that follow the third ring edge with ``rst_ring_n``
+high.
 
 We suggest one ``rst_ring_n`` net for all eight copies. Each node then leaves
 reset within one ring edge of the others, and a packet sent on the bottom

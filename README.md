@@ -39,7 +39,7 @@ its flat timing is its own timing.
 |---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 27 passed |
 | function | bench against the model | 12 runs pass, with the new crossing groups in core_reset, long_reset and ring_reset; gatesim passes from three random starts and all ones; equiv 8,450 of 8,450 registers and 145 of 145 outputs; rtl 8,514 of 8,514 next states |
-| lambda crossing (formal, our proof) | no lost write, no copy of a changing shadow | four properties proved unbounded from power-up, with both resets and with either alone (doc/verification.rst) |
+| lambda crossing (formal, our proof) | no lost write, no copy of a changing shadow | four properties proved unbounded with either reset alone; from power-up and with both resets only under three more reset-order rules that the integration notes now give (doc/verification.rst) |
 | setup, every mode, SS TT FF | at least 0 at 889 ps | +18.7 ps worst (func, SS, blk_valid to a clock gate's enable) |
 | hold, every mode, SS TT FF | at least 0 | +4.06 ps worst (func and shift, FF) |
 | `scan_en` in `shift` | 4 ns budget against each clock, 10 ns | setup +2.43 ns worst at SS (scan_en to a scan flop's SE); hold met, not the worst path |
@@ -123,8 +123,12 @@ Open:
   database (runs/repeat_build.rst); the cause is the tool's.
 
 Weaknesses found and not fixed: a ring reset must begin at least three ring
-cycles after `rst_n` rose, and overlapping resets must keep the bring-up
-order, since the node sees `rst_n` two or three ring edges late; at
+cycles after `rst_n` rose, a core reset at least one ring edge after
+`rst_ring_n` rose, and overlapping resets must keep the bring-up order with
+the clock-edge counts of the integration notes (section Resets), since each
+side sees the other's reset pin two or three edges late; `make
+crossing-proof` was run on a copy of the RTL with the same content, not on
+rtl/ itself; at
 power-up, if `clk` starts less than three ring cycles before `rst_n` rises,
 a ring write in that time can change the shadow as the core copies it on an
 acknowledge loaded before its reset acted (the model refuses such a
