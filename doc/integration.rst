@@ -436,12 +436,12 @@ least three ring cycles after ``rst_n`` last rose, and when both resets are
 low together, as at bring-up, ``rst_n`` must fall at least two ``clk`` cycles
 before ``rst_ring_n`` (or both be low from power-up) and stay low until at
 least three ring cycles after ``rst_ring_n`` rises. The crossing proof
-(doc/verification.rst) also needs three more rules, which bring-up keeps:
-a core reset begins at least one ring edge after ``rst_ring_n`` last rose;
-while both pins are low, ``rst_ring_n`` rises only after a ring edge that
-follows the third ``clk`` edge with ``rst_n`` low; and ``rst_n`` rises only
-after three ``clk`` edges that follow the third ring edge with ``rst_ring_n``
-high.
+(Verification, section Crossing proof) also needs three more rules, which
+the bring-up below keeps: a core reset begins at least one ring edge after
+``rst_ring_n`` last rose; while both pins are low, ``rst_ring_n`` rises only
+after a ring edge that follows the third ``clk`` edge with ``rst_n`` low; and
+``rst_n`` rises only after three ``clk`` edges that follow the third ring edge
+with ``rst_ring_n`` high.
 
 We suggest one ``rst_ring_n`` net for all eight copies. Each node then leaves
 reset within one ring edge of the others, and a packet sent on the bottom
@@ -451,34 +451,31 @@ after that copy has left reset.
 Ring configuration at bring-up
 ------------------------------
 
-Lambda is written over the ring before the core clock runs (ring mode). A
-packet is ``ring_valid_in`` high with ``ring_data_in = {hop[3:0],
-lambda[7:0]}``. Each node takes a packet with hop 0 as its own write and
+Lambda is written over the ring while the core is in reset, with ``clk``
+stopped or running (ring mode times it stopped). A packet is
+``ring_valid_in`` high with ``ring_data_in = {hop[3:0], lambda[7:0]}``. Each node takes a packet with hop 0 as its own write and
 passes every other packet north with the hop decremented.
 
-1. Run ``ring_clk_in`` with ``clk`` stopped and ``rst_n`` low, and reset the
-   ring nodes with ``rst_ring_n``.
+1. Hold ``rst_n`` and ``rst_ring_n`` low, run ``ring_clk_in``, run ``clk``
+   for at least three edges, and release ``rst_ring_n`` after a later ring
+   edge. ``clk`` may then be stopped, with ``rst_n`` still low.
 2. Send the eight packets with hop 0 to 7 on eight consecutive ring cycles.
    The packet with hop ``k`` is taken by copy ``k`` ``k`` ring edges after it
    enters copy 0, so the last write lands 14 ring edges after the first packet
    enters. A write opens a lambda transfer, which stays open until the core
-   has taken it. If the core's acknowledge flop came up high, the node sees
-   a transfer open already, and the write waits in the pending register
-   until the core has dropped that acknowledge after its reset. A second
-   write to the same copy waits in its pending register, and the newest one
-   wins.
-3. Start ``clk``, hold ``rst_n`` low for at least four ``clk`` cycles, and
-   release it at least three ring cycles after ``rst_ring_n`` rose. Each core
-   copies a waiting write at its first ``clk`` edge after the reset ends,
-   because its request synchronizer has no reset and already holds the
-   request. A write that waited in the pending register is copied once the
-   core has dropped that acknowledge: at the rated clocks, within four ring
-   cycles after ``rst_n`` rises for one write to a copy and within seven for
-   two. Both hash tables clear in the 256 cycles after the reset. If ``clk``
-   starts less than three ring cycles before ``rst_n`` rises, a write in that
-   time can change the shadow as the core copies it on an acknowledge that
-   its first edges loaded before the reset had acted. The core then copies
-   the shadow again two edges later, before any block can use lambda.
+   has taken it. If the core's acknowledge is high after its first edges,
+   the node sees a transfer open already, and the write waits in the
+   pending register until the core has dropped that acknowledge after its
+   reset. A second write to the same copy waits in its pending register,
+   and the newest one wins.
+3. Run ``clk`` (start it again if it was stopped), hold ``rst_n`` low for at
+   least four more ``clk`` cycles, and release it at least three ring cycles
+   after ``rst_ring_n`` rose. Each core copies a waiting write at its first
+   ``clk`` edge after the reset ends, because its request synchronizer has
+   no reset and already holds the request. A write that waited in the
+   pending register is copied once the core has dropped that acknowledge:
+   at the rated clocks, within four ring cycles after ``rst_n`` rises for
+   one write to a copy and within seven for two. Both hash tables clear in the 256 cycles after the reset.
 
 A copy that gets no write keeps lambda at 16. A write taken while the core
 runs, to a copy with no open transfer, is used by blocks whose last beat comes

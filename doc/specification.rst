@@ -317,11 +317,11 @@ open when a core reset begins is still open, with the shadow unchanged, when
 the reset ends. A ring reset clears the request only at an edge at which the
 node sees the core in reset, through a two-flop synchronizer of its own on
 the ``rst_n`` pin, and then also sets the shadow to 16. So at power-up, where
-the core's acknowledge flop keeps its power-up value until the core leaves
-its first reset, a core that takes the shadow on that acknowledge finds 16,
-and a write in ring mode either opens a transfer at once or, if that
-acknowledge came up high, waits in the pending register until the core has
-dropped it. ``rst_n`` must be held low for at least four ``clk`` cycles with
+the core's acknowledge flop keeps its power-up value, or the value its first
+edges load before the reset acts, until the core leaves its first reset, a
+core that takes the shadow on that acknowledge finds 16, and a write in ring
+mode either opens a transfer at once or, if that acknowledge is high, waits
+in the pending register until the core has dropped it. ``rst_n`` must be held low for at least four ``clk`` cycles with
 ``clk`` running. The core is then in reset at four edges or more, whatever its
 reset synchronizer held before, and the request synchronizer follows the
 node's request before the reset ends.
@@ -350,9 +350,14 @@ cycles after ``rst_n`` last rose. When the two resets are low together (at
 power-up and bring-up), ``rst_n`` must fall at least two ``clk`` cycles before
 ``rst_ring_n`` (or both be low from power-up) and rise at least three ring
 cycles after ``rst_ring_n`` rises, so that the node's reset edges that clear
-the request and the shadow all fall while the core is in reset. No port
-accepts a transfer while the logic behind it is in reset, because each ready
-is its register ANDed with the inverted synchronized reset.
+the request and the shadow all fall while the core is in reset, and
+``rst_ring_n`` must rise only after a ring edge that follows the third ``clk``
+edge with ``rst_n`` low, so that the acknowledge that the core's first edges
+load before its reset acts has settled while the node is still in reset. The
+integration notes (section Resets) give these rules with the two more that
+the crossing proof needs. No port accepts a transfer while the logic behind
+it is in reset, because each ready is its register ANDed with the inverted
+synchronized reset.
 
 Modes and test
 --------------

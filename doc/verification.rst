@@ -74,7 +74,8 @@ Runs
        an acknowledge held through a 100-cycle core reset; a write at the
        second ring edge at which the node sees the core out of reset
    * - ``cold_start``
-     - lambda written in ring mode before ``clk`` has ever run, ``rst_n`` low
+     - lambda written in ring mode before ``clk`` has ever run (an order
+       outside the bring-up rules of the integration notes), ``rst_n`` low
        for exactly four cycles, then a block that must use it
    * - ``window_race``
      - window writes before, between and after a block's pairing and

@@ -516,7 +516,8 @@ def test_write_after_overlapping_resets_waits_for_the_held_acknowledge():
 
 def test_cold_start_copy_of_a_changing_shadow_is_refused():
     # clk stopped from power-up and running from cycle 120 (107.7 ns), rst_n rising at 110.8 ns after four
-    # edges, and a write at ring edge 10 (112.1 ns). The reset rules allow this timeline. An acknowledge
+    # edges, and a write at ring edge 10 (112.1 ns). This timeline breaks the bring-up rule that clk makes
+    # three edges with rst_n low before rst_ring_n rises. An acknowledge
     # that came up low and was loaded high at edge 0 or 1, before the reset acted, is held through the reset
     # but not yet seen by the node, so the write starts, and edge 6 (113.0 ns, the first after the reset)
     # copies the shadow 0.9 ns after it changed.

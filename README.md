@@ -19,9 +19,10 @@ Run `release_14`: the routed block, 250.56 x 125.28 um, with the eight SRAMs.
 
 ## Targets and results
 
-Version 1.4, signed off. Release 1.4 repairs the lambda crossing (a core
-reset during an open transfer lost the write, and a ring reset alone could
-lose one with `clk` slower than the ring clock), times `scan_en` in the
+Version 1.4, not signed off: in its run `release_14` sign-off passed but
+our Liberty check failed, and no run of a commit that holds that check's fix
+has yet ended. Release 1.4 repairs the lambda crossing (a core reset during
+an open transfer lost the write, and a ring reset alone could lose one with `clk` slower than the ring clock), times `scan_en` in the
 `shift` mode, and corrects three statements of the documents. It is a new
 build from RTL. Every figure below comes from run `release_14`
 (runs/release_14.rst): `make record`, which is `make signoff` with the run
@@ -55,7 +56,7 @@ its flat timing is its own timing.
 | latency, interval | 60 cycles, 48 cycles | 60 and 48 in every run |
 | ring pins, stack | south and north twins within one track | 0 um; eight-copy stack passes at every hop, SS and FF |
 | scan | 16 chains, shift check | every chain shifts; chain 15 has 37 flops; 1,762 hold buffers |
-| Liberty models, late and early | each arc within 10 ps | passes at SS, TT and FF (worst input setup +4.94 ps at SS), after the fix |
+| Liberty models, late and early | each arc within 10 ps | failed in the run (the crossing bound's variable was not read); passes at SS, TT and FF on the run's views with commit 4d42906 (worst input setup +4.94 ps at SS) |
 | DRC, LVS | no error | DRC clean; LVS passes, with metal traced to the cells' pins |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 |
 | coverage | 90% of lines and branches | 100% of lines, 99.48% of branches |
@@ -109,8 +110,9 @@ with its shift check, the flow from a clean checkout to a routed GDS with its
 timing ECO, the clock tree, the power grid with both bump phases, the spare
 clusters and their check, the hand-off views, the eight-copy stack checks,
 and our checks (clock, four-state reset, SLVT share, outline, ring pins,
-stack, Liberty models, spare check, open check, scan shift). Release 1.4
-(run release_14) passes sign-off.
+stack, Liberty models, spare check, open check, scan shift). In run
+release_14 sign-off passed and our Liberty check failed, so release 1.4 is
+not signed off.
 
 Open:
 
@@ -126,15 +128,12 @@ Weaknesses found and not fixed: a ring reset must begin at least three ring
 cycles after `rst_n` rose, a core reset at least one ring edge after
 `rst_ring_n` rose, and overlapping resets must keep the bring-up order with
 the clock-edge counts of the integration notes (section Resets), since each
-side sees the other's reset pin two or three edges late; `make
-crossing-proof` was run on a copy of the RTL with the same content, not on
-rtl/ itself; at
-power-up, if `clk` starts less than three ring cycles before `rst_n` rises,
-a ring write in that time can change the shadow as the core copies it on an
-acknowledge loaded before its reset acted (the model refuses such a
-timeline; the core copies the shadow again two edges later, before any
-block uses lambda); a ring-mode write waits up to four ring cycles after
-the reset when the acknowledge flop came up high; the skew of our clock
+side sees the other's reset pin two or three edges late; a bring-up that
+releases `rst_ring_n` before `clk` has made three edges with `rst_n` low
+breaks that order, and a ring write taken then can be lost, the core keeping
+an older one; `make crossing-proof` was run on a copy of the RTL with the
+same content, not on rtl/ itself; a ring-mode write waits up to four ring
+cycles after the reset when the acknowledge flop came up high; the skew of our clock
 check (78.6 ps) is close to its 80 ps limit, and power (62.18 mW) close to
 62.4 mW; the worst hold slack is +4.06 ps; with the pixel bus always valid
 every result is flagged (workload: 140 of 140).
