@@ -270,21 +270,21 @@ first synchronizer stage that may keep its old value when its input has just
 changed (tests/formal/crossing_sync.sv stands in for ``bme_sync`` and
 ``bme_reset_sync``). The reset order rules of the integration notes (section
 Resets), three of which were found by the proof itself (each, taken out,
-gives a counterexample), are its assumptions. It checks four properties: no core copy reads a
-shadow that changed since the core's previous edge; the shadow changes only
-while the core is in reset or the handshake is idle; after 26 quiet rounds of
+gives a counterexample), are its assumptions. It checks four properties: no
+core copy reads a shadow that changed since the core's previous edge; the
+shadow changes only while the core is in reset or the handshake is idle; after 26 quiet rounds of
 both clocks lambda equals the newest write that no reset dropped; and a
 request falls only after the core has copied its transfer. Each is proved by
 PDR, unbounded, from power-up (with both resets), from rest with both
-resets, and from rest with either reset alone. The longest, the newest-write
-property from power-up, took 252 s on one thread with three lemmas on the
-pending register and the shadow, proved with it; the whole set took 4 min
-13 s, four tasks at a time. The same checks on release 1.3's node (commit
-c01afee) fail, as the tasks marked ``bad`` expect, at steps 37 to 108.
-These runs were made on a copy of rtl/bme_ring.sv of commit ac492a3 with the
-same content; ``make crossing-proof`` itself, which reads rtl/, has not
-been run since. Without the three added rules the proofs from power-up and
-with both resets fail, and the proofs with one reset alone still hold.
+resets, and from rest with either reset alone. The newest-write property
+is proved with three lemmas on the pending register and the shadow. The same
+checks on release 1.3's node (commit c01afee) fail, as the tasks marked
+``bad`` expect. ``make crossing-proof`` in a clean clone of commit 34db758
+passed every task, one at a time on one thread each beside an eight-thread
+layout run, in 20 min 4 s; the longest were the newest-write property with
+a ring reset alone (384 s) and from power-up (340 s). Without the three
+added rules the proofs from power-up and with both resets fail, and the
+proofs with one reset alone still hold.
 
 Netlist against RTL
 -------------------
