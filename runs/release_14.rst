@@ -65,8 +65,8 @@ in scripts/liberty_timing.tcl. That script evaluates only the constraint
 lines of the views' SDC. Commit 4d42906 reads the variable's line too, and
 ``make liberty-check`` in the release clone then passed at SS, TT and FF
 (worst input setup arc +4.94 ps at SS). So ``make record`` exited with a
-failure at ac492a3, and no run of ``make record`` has been made at
-4d42906.
+failure at ac492a3. Run release_14b (runs/release_14b.rst), at commit
+34db758, is the sign-off run of release 1.4.
 
 ==========================  ==============  ==============
 figure                      crossing_trial  release_14

@@ -386,10 +386,19 @@ the fast corner. A dash is a figure the run did not reach.
      - 0
      - 0 (sign-off routing and DRC)
      - ``cell_area_um2`` 8,029.9; 61.86 mW; with the shift fix on its database, shift setup +1.94 ns
-   * - release_14 (runs/release_14.rst), release 1.4
+   * - release_14 (runs/release_14.rst), release 1.4, first run
      - ac492a3, ``make record``, clean clone, eight threads
      - GDS, timing ECO and whole sign-off run: SIGNOFF PASS; our Liberty check failed on the new SDC variable, passed after commit 4d42906
      - +18.7 (sign-off, func SS)
+     - 0
+     - +4.06 (sign-off, FF)
+     - 0
+     - 0 (router, sign-off routing and DRC)
+     - ``cell_area_um2`` 8,217.3; 1,762 hold cells; 62.18 mW; shift setup +2.43 ns
+   * - release_14b (runs/release_14b.rst), release 1.4 sign-off
+     - 34db758, ``make record``, clean clone, eight threads
+     - GDS, timing ECO and whole sign-off run: SIGNOFF PASS, every check of ours passed
+     - +18.1 (sign-off, func SS)
      - 0
      - +4.06 (sign-off, FF)
      - 0

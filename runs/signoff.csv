@@ -12,7 +12,7 @@ bme,latency_spread_cycles,0
 bme,max_delays_ns,10.889
 bme,period_ns,0.889
 bme,power_mw,62.1834
-bme,setup_slack_ns,0.018664
+bme,setup_slack_ns,0.018072
 bme,synth_cells,53950
 bme,timed_endpoints,44646
 bme,wire_length_um,372544

@@ -13,35 +13,31 @@ pairing and refinement reads. It is hardened as one flat ASAP7 macro at
 The lambda crossing from the configuration ring keeps every write through a
 reset of either clock domain alone.
 
-![release 1.4, routed](runs/release_14_route.png)
+![release 1.4, routed](runs/release_14b_route.png)
 
-Run `release_14`: the routed block, 250.56 x 125.28 um, with the eight SRAMs.
+Run `release_14b`: the routed block, 250.56 x 125.28 um, with the eight SRAMs.
 
 ## Targets and results
 
-Version 1.4, not signed off: in its run `release_14` sign-off passed but
-our Liberty check failed, and no run of a commit that holds that check's fix
-has yet ended. Release 1.4 repairs the lambda crossing (a core reset during
-an open transfer lost the write, and a ring reset alone could lose one with `clk` slower than the ring clock), times `scan_en` in the
-`shift` mode, and corrects three statements of the documents. It is a new
-build from RTL. Every figure below comes from run `release_14`
-(runs/release_14.rst): `make record`, which is `make signoff` with the run
+Version 1.4, signed off by run `release_14b`. Release 1.4 repairs the lambda
+crossing (a core reset during an open transfer lost the write, and a ring
+reset alone could lose one with `clk` slower than the ring clock), times
+`scan_en` in the `shift` mode, and corrects three statements of the documents.
+It is a new build from RTL. Every figure below comes from run `release_14b`
+(runs/release_14b.rst): `make record`, which is `make signoff` with the run
 writing runs/signoff.csv, from an empty build folder in a clean clone of
-commit ac492a3, on eight threads. Sign-off gave SIGNOFF PASS at `bme` (27
+commit 34db758, on eight threads. Sign-off gave SIGNOFF PASS at `bme` (27
 checks passed, 7 had nothing to judge, `lock` among them, since the clone's
-folder has no locked copies beside it). Every check of ours passed but one,
-the Liberty check, which could not read the new crossing bound of the
-constraints; with the one-line fix of commit 4d42906 (below) it passed on the
-same views in the same clone. Every timing and power figure rests on the
-SRAMs' typical-only view, so all are estimates. `bme` is the only level, so
-its flat timing is its own timing.
+folder has no locked copies beside it), and every check of ours passed. Every
+timing and power figure rests on the SRAMs' typical-only view, so all are
+estimates. `bme` is the only level, so its flat timing is its own timing.
 
-| target | limit | measured (release_14) |
+| target | limit | measured (release_14b) |
 |---|---|---|
 | sign-off | SIGNOFF PASS | PASS, 27 passed |
 | function | bench against the model | 12 runs pass, with the new crossing groups in core_reset, long_reset and ring_reset; gatesim passes from three random starts and all ones; equiv 8,450 of 8,450 registers and 145 of 145 outputs; rtl 8,514 of 8,514 next states |
 | lambda crossing (formal, our proof) | no lost write, no copy of a changing shadow | four properties proved unbounded with either reset alone; from power-up and with both resets only under three more reset-order rules that the integration notes now give (doc/verification.rst) |
-| setup, every mode, SS TT FF | at least 0 at 889 ps | +18.7 ps worst (func, SS, blk_valid to a clock gate's enable) |
+| setup, every mode, SS TT FF | at least 0 at 889 ps | +18.1 ps worst (func, SS, blk_valid to a clock gate's enable) |
 | hold, every mode, SS TT FF | at least 0 | +4.06 ps worst (func and shift, FF) |
 | `scan_en` in `shift` | 4 ns budget against each clock, 10 ns | setup +2.43 ns worst at SS (scan_en to a scan flop's SE); hold met, not the worst path |
 | power | below 62.4 mW at TT | 62.18 mW with the workload's activity |
@@ -56,18 +52,18 @@ its flat timing is its own timing.
 | latency, interval | 60 cycles, 48 cycles | 60 and 48 in every run |
 | ring pins, stack | south and north twins within one track | 0 um; eight-copy stack passes at every hop, SS and FF |
 | scan | 16 chains, shift check | every chain shifts; chain 15 has 37 flops; 1,762 hold buffers |
-| Liberty models, late and early | each arc within 10 ps | failed in the run (the crossing bound's variable was not read); passes at SS, TT and FF on the run's views with commit 4d42906 (worst input setup +4.94 ps at SS) |
+| Liberty models, late and early | each arc within 10 ps | passes at SS, TT and FF (worst input setup +4.94 ps at SS) |
 | DRC, LVS | no error | DRC clean; LVS passes, with metal traced to the cells' pins |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 |
 | coverage | 90% of lines and branches | 100% of lines, 99.48% of branches |
 
 ## Release 1.4 against release 1.3
 
-| figure | release_13 (1.3) | release_14 (1.4) |
+| figure | release_13 (1.3) | release_14b (1.4) |
 |---|---|---|
-| commit | 9cacfed | ac492a3 |
+| commit | 9cacfed | 34db758 |
 | built from | base/ and the metal-only patch | RTL |
-| setup worst, SS | +38.3 ps | +18.7 ps |
+| setup worst, SS | +38.3 ps | +18.1 ps |
 | hold worst, FF | +3.11 ps | +4.06 ps |
 | `shift` setup | `scan_en` held at 1 | +2.43 ns with `scan_en` timed |
 | `power_mw` at TT | 61.87 | 62.18 |
@@ -110,17 +106,11 @@ with its shift check, the flow from a clean checkout to a routed GDS with its
 timing ECO, the clock tree, the power grid with both bump phases, the spare
 clusters and their check, the hand-off views, the eight-copy stack checks,
 and our checks (clock, four-state reset, SLVT share, outline, ring pins,
-stack, Liberty models, spare check, open check, scan shift). In run
-release_14 sign-off passed and our Liberty check failed, so release 1.4 is
-not signed off.
+stack, Liberty models, spare check, open check, scan shift). Release 1.4
+(run release_14b) passes sign-off and every check of ours.
 
 Open:
 
-- The Liberty check failed in run release_14 as committed at ac492a3: the
-  script reads only the constraint lines of the views' SDC and could not
-  read the new variable of the crossing bound. Commit 4d42906 reads that
-  line too; the check then passed on the run's own views. No other file of
-  the build changed.
 - Two clean builds of one commit from RTL do not give the same routed
   database (runs/repeat_build.rst); the cause is the tool's.
 
@@ -131,11 +121,11 @@ the clock-edge counts of the integration notes (section Resets), since each
 side sees the other's reset pin two or three edges late; a bring-up that
 releases `rst_ring_n` before `clk` has made three edges with `rst_n` low
 breaks that order, and a ring write taken then can be lost, the core keeping
-an older one; a ring-mode write waits up to four ring
-cycles after the reset when the acknowledge flop came up high; the skew of our clock
-check (78.6 ps) is close to its 80 ps limit, and power (62.18 mW) close to
-62.4 mW; the worst hold slack is +4.06 ps; with the pixel bus always valid
-every result is flagged (workload: 140 of 140).
+an older one; a ring-mode write waits up to four ring cycles after the reset
+when the acknowledge flop came up high; the skew of our clock check (78.6 ps)
+is close to its 80 ps limit, and power (62.18 mW) close to 62.4 mW; the worst
+hold slack is +4.06 ps; with the pixel bus always valid every result is
+flagged (workload: 140 of 140).
 
 ## Building and signing off
 
@@ -144,8 +134,9 @@ timing ECO (`make eco`), the hand-off views (`make views`), our checks
 (`make checks`, `eco-check`, `scan-check`, `liberty-check`, `hold-classes`
 and `ir-odd`, whose configuration signoff/bme_odd.toml is written by
 scripts/power_sources.py from signoff/bme.toml), and then the whole
-`signoff run signoff/bme.toml`. Run release_14 took 1 h 35 min on eight
-threads, with detailed routing 25 min. `make record` is the same with the
+`signoff run signoff/bme.toml`. Run release_14b took 1 h 49 min on eight
+threads, with detailed routing 31 min, beside the crossing proof on one
+more core. `make record` is the same with the
 run writing its figures to runs/signoff.csv. `make crossing-proof` runs the
 crossing proof, one task at a time (20 min 4 s at commit 34db758).
 
