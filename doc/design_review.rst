@@ -87,12 +87,14 @@ does not fail, the fix column gives the reason.
        sees the stale acknowledge and drops its request, so the core never
        takes the write and keeps lambda at its reset value.
      - serious
-     - The node reads ``rst_n`` through a synchronizer of its own and takes
-       no acknowledge as the end of a transfer while it sees the core in
-       reset. A ring reset at that time clears the node's handshake and sets
-       the shadow to 16, so a power-up acknowledge that the core takes after
-       its reset finds 16 or the waiting write. ``rst_n`` must stay low for
-       at least four ``clk`` cycles with ``clk`` running.
+     - The node reads ``rst_n`` through a synchronizer of its own. A ring
+       reset at an edge where it sees the core in reset clears the node's
+       handshake and sets the shadow to 16, so a power-up acknowledge that
+       the core takes after its reset finds 16 or the waiting write.
+       ``rst_n`` must stay low for at least four ``clk`` cycles with ``clk``
+       running, and ``rst_ring_n`` rise only after a ring edge that follows
+       the third ``clk`` edge with ``rst_n`` low (integration notes, section
+       Resets).
      - ``cold_start``
    * - S2
      - At the full block rate a block is always in flight, so upstream cannot
